@@ -320,7 +320,7 @@ Order, latency and rate
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Results leave in the order in which lookups were accepted, one per transfer.
-Up to ``WINDOW`` lookups (24 in this build) are in flight. With no two probes
+Up to ``WINDOW`` lookups (48 in this build) are in flight. With no two probes
 of the lookup in flight on one slice array at once and no chains, the result is
 offered within 28 cycles: counted from the cycle in which ``req_valid`` and
 ``req_ready`` are both high to the cycle in which ``res_valid`` rises, with

@@ -256,7 +256,7 @@ the specification allows.
      - head slot merged, RPF checked, result register loaded
 
 The pick register was added to the plan's budget of one cycle for window and
-dispatch, because the oldest-first arbiter over every slot and the 24:1
+dispatch, because the oldest-first arbiter over every slot and the 48:1
 select behind it did not fit one cycle with margin. The same stage costs one
 cycle in each pass.
 
@@ -269,14 +269,16 @@ about two cycles of bank conflicts and in-order waiting at full load, 0.85
 lookups a cycle need 0.85 x 25 = 21.3 slots. The performance model and the
 ``throughput`` run give the rate for each size (runs/model-throughput.rst).
 
-``WINDOW`` is 24. The top's own cells grow by about 2,200 a slot, mostly in
+``WINDOW`` is 48. The top's own cells grow by about 1,800 a slot, mostly in
 the slots' result writes and in the per-slice pick and select. Synthesis gave
-51,155 cells at 24 slots, 59,872 at 28 and about 94,000 at 48, against the
-top's ceiling of 36,000 cells, which the sign-off size check allows to reach
-54,000 at synthesis. Only 24 fits that ceiling, and it meets the 0.85 bound.
-It leaves one slot of headroom over the 22-cycle latency, so a lookup that
-walks a chain holds up retirement, and the block cannot accept a lookup in
-every cycle while chains are walked.
+51,155 cells at 24 slots, 59,872 at 28 and 94,380 at 48. At 24 the bound is
+met with one slot of headroom over the 22-cycle latency, so a lookup that
+walks a chain holds up in-order retirement, and the ``virus`` run found no
+lookup accepted in 265 of 3,000 cycles. At 48 every run passes, and the
+design comes nearest the 210,000 placed cells of the mission. The top's
+ceiling of 36,000 cells, which the sign-off size check allows to reach 54,000
+at synthesis, rests on the 18,000-cell estimate that DR-6 shows too low, so
+the size check of the top stays open with its figure.
 
 Sizes and outlines
 ------------------

@@ -1,6 +1,6 @@
 // Top level of the multicast lookup engine: datapath, register port, resets and eight bank slices.
 module mcl_top #(
-  parameter int WINDOW = 24
+  parameter int WINDOW = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,
