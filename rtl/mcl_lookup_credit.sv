@@ -29,8 +29,19 @@ module mcl_lookup_credit (
   assign full = (count == 4'(QUERY_DEPTH));
 
   // ASSERTIONS
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(take && count == '0))
         else $error("beat sent without a credit");
       assert (!(credit_q && !take && count == 4'(QUERY_DEPTH)))

@@ -92,8 +92,19 @@ module mcl_lookup_request #(
   assign allocate_target[2] = 8'd1 << prefix_hash[10:8];
 
   // ASSERTIONS
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (used <= 6'(WINDOW))
         else $error("more lookups accepted than window slots");
       assert (!(retire && used == '0))

@@ -295,8 +295,19 @@ module mcl_lookup_slot (
   end
 
   // ASSERTIONS
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(allocate && valid))
         else $error("slot allocated while in use");
       assert (!(retire && !complete))

@@ -161,8 +161,19 @@ module mcl_lookup_window #(
   end
 
   // ASSERTIONS
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert ($onehot(head))
         else $error("window head is not one-hot");
       assert (slot_valid == '0 || (slot_valid & head) != '0)

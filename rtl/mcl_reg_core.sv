@@ -370,8 +370,19 @@ module mcl_reg_core (
   end
 
   // CHECKS
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (core_ack == (state == CORE_ACK));
       assert (!tbl_valid || state == CORE_TABLE);
       assert (!core_abort || state == CORE_IDLE);

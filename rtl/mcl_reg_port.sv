@@ -143,8 +143,19 @@ module mcl_reg_port (
   end
 
   // CHECKS
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge reg_clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (!(port_request && port_echo));
       assert (port_request == (state == PORT_REQUEST));
       assert (reg_ack == (state == PORT_DONE));
