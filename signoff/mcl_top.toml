@@ -1,4 +1,4 @@
-include = "signoff/mcl_top.limits.toml"
+include = ["signoff/mcl_top.limits.toml", "signoff/mcl_top.sources.toml"]
 design = "designs/mcl_top.json"
 
 [files]

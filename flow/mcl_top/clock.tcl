@@ -110,6 +110,18 @@ set south_top [tcl::mathfunc::max {*}[lmap item $south {box_um [[lindex $item 0]
 set west_line [expr {($west_edge + $south_edge) / 2}]
 set south_line [expr {($south_top + $west_bottom) / 2}]
 
+# The branch of each arm runs along its trunk line, so a leaf's distance
+# from that line adds to its wire. The arm whose pins lie farther from its
+# line gets its leaves moved toward the line, to the other arm's distance,
+# and drives the rest of the way to the pin from the leaf. Left at the pins,
+# the west arm's longer branch wires made its slices 38 ps later at SS.
+set west_reach [expr {$west_line - [mean [lmap item $west {lindex $item 1}]]}]
+set south_reach [expr {$south_line - [mean [lmap item $south {lindex $item 2}]]}]
+set reach [expr {min($west_reach, $south_reach)}]
+set west [lmap item $west {lset item 1 [expr {$west_line - $reach}]}]
+set south [lmap item $south {lset item 2 [expr {$south_line - $reach}]}]
+puts [format "Leaves: %.1f um from the trunk lines (west pins %.1f um, south pins %.1f um)" $reach $west_reach $south_reach]
+
 set west_leaves [lmap item $west {lindex $item 2}]
 set south_leaves [lmap item $south {lindex $item 1}]
 set west_branches [list [list $west_line [mean [lrange $west_leaves 0 1]]] [list $west_line [mean [lrange $west_leaves 2 3]]]]

@@ -1,8 +1,10 @@
 # POST-ROUTE REPAIR
-# One round on extracted wires: hold and setup repair, legalization of the
-# cells that moved, and a new route of the nets that changed.
+# One round on extracted wires: the clock trim, hold and setup repair,
+# legalization of the cells that moved, and a new route of the nets that
+# changed.
 remove_fillers
 global_route -start_incremental
+source $flow_dir/$block/clock_trim.tcl
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 detailed_placement

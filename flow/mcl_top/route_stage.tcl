@@ -38,11 +38,10 @@ save_stage route
 # Extraction drops the router's patches, so the database is written before
 # it, and again after a repair round.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  source $flow_dir/$block/eco.tcl
-  save_stage route
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-}
+stage_report route skew_before_eco {skew_report}
+source $flow_dir/$block/eco.tcl
+save_stage route
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # REPORTS
 source $flow_dir/checks.tcl

@@ -56,7 +56,7 @@ SLICE_GDS ?= $(BUILD)/mcl_slice/final/mcl_slice.gds
 mcl_top_cts_inputs = $(BUILD)/mcl_top/place/mcl_top.odb $(SDC_FILES) $(mcl_top_BASE) $(mcl_top_VIEWS) \
   flow/mcl_top/cts_stage.tcl flow/mcl_top/clock.tcl flow/mcl_top/skew.tcl
 mcl_top_route_inputs = $(BUILD)/mcl_top/cts/mcl_top.odb $(SDC_FILES) $(mcl_top_BASE) $(mcl_top_VIEWS) \
-  flow/mcl_top/route_stage.tcl flow/mcl_top/eco.tcl flow/mcl_top/skew.tcl
+  flow/mcl_top/route_stage.tcl flow/mcl_top/eco.tcl flow/mcl_top/clock_trim.tcl flow/mcl_top/skew.tcl
 mcl_top_final_inputs = $(BUILD)/mcl_top/route/mcl_top.odb $(SDC_FILES) $(mcl_top_BASE) $(mcl_top_VIEWS) $(SLICE_GDS) \
   flow/mcl_top/final_stage.tcl flow/mcl_top/skew.tcl $(FINAL_SCRIPTS)
 mcl_top_views_inputs = $(BUILD)/mcl_top/final/mcl_top.odb $(SDC_FILES) $(mcl_top_BASE) $(mcl_top_VIEWS) \
@@ -83,6 +83,9 @@ $(BUILD)/mcl_top/final/done: $(BUILD)/%/final/done: $(BUILD)/%/final/inputs.sha
 	$(call top_stage,$*,final)
 	$(call stream_gds,$*,$(SLICE_VIEWS)/mcl_slice.lef,$(SLICE_GDS))
 	@head -2 $(@D)/timing.rpt
+	@python3 scripts/supply_sources.py $(BUILD)/$*/floorplan/supply_sources.tsv --out $(@D)/sources.toml
+	@cmp -s $(@D)/sources.toml signoff/mcl_top.sources.toml || { echo "signoff/mcl_top.sources.toml \
+	  differs from the floorplan's bumps: copy $(@D)/sources.toml over it"; exit 1; }
 $(BUILD)/mcl_top/views/done: $(BUILD)/%/views/done: $(BUILD)/%/views/inputs.sha
 	@echo "views of $*"
 	@for corner in SS TT FF; do \

@@ -1,0 +1,71 @@
+# CLOCK TRIM
+# Placement estimates put the routed arm trunks and the delay line tens of ps
+# off, so the trunk's leaves and branches and the delay line are sized again
+# on extracted wires. Only masters change, so the wires stay valid and the
+# next detailed route mends the pins of the resized cells. Each cell in turn
+# takes the size that gives the smallest worst figure over both corners, the
+# worse of the slice pins' spread and the top's registers' distance from the
+# slices' arrival.
+set trim_sizes {
+  leaf   {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+  branch {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  delay  {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+}
+set trim_step 5
+
+proc trim_score {} {
+  global trim_step
+  set score 0.0
+  foreach corner {ss ff} {
+    set figures [clock_balance $corner $trim_step]
+    set score [expr {max($score, [dict get $figures pin_spread], [dict get $figures worst])}]
+  }
+  return $score
+}
+
+proc trim_cells {} {
+  global trim_sizes
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match clock_leaf_* $name]} {
+      lappend cells [list $inst leaf]
+    } elseif {[regexp {^clock_(west|south)_(branch\d|middle|head)$} $name]} {
+      lappend cells [list $inst branch]
+    } elseif {[string match clock_delay* $name]} {
+      lappend cells [list $inst delay]
+    }
+  }
+  return $cells
+}
+
+foreach item [trim_cells] {
+  unset_dont_touch [get_cells [[lindex $item 0] getName]]
+}
+
+set best [trim_score]
+puts [format "Clock trim: %.1f ps before" $best]
+foreach round {1 2} {
+  foreach item [trim_cells] {
+    lassign $item inst kind
+    set kept [[$inst getMaster] getName]
+    foreach size [dict get $trim_sizes $kind] {
+      if {$size eq [[$inst getMaster] getName]} continue
+      replace_cell [$inst getName] $size
+      set score [trim_score]
+      if {$score < $best - 0.2} {
+        set best $score
+        set kept $size
+      }
+    }
+    if {$kept ne [[$inst getMaster] getName]} {
+      replace_cell [$inst getName] $kept
+    }
+  }
+  puts [format "Clock trim: %.1f ps after round %d" $best $round]
+}
+foreach item [trim_cells] {
+  set inst [lindex $item 0]
+  puts [format "  %-24s %s" [$inst getName] [[$inst getMaster] getName]]
+  set_dont_touch [get_cells [$inst getName]]
+}
