@@ -1,5 +1,6 @@
 include = ["signoff/mcl_top.limits.toml", "signoff/mcl_top.sources.toml"]
 design = "designs/mcl_top.json"
+patience = 4                        # 94,000 cells and eight slices: every tool gets four times its time-out
 
 [files]
 synth = "build/mcl_top/synth/mcl_top.v"
@@ -92,3 +93,42 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Clock-domain crossings of the register port, and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.core_abort", "u_reg_core.core_ack", "u_reg_port.port_echo", "u_reg_port.port_request"]
+reason = "four-phase handshake levels between reg_clk and clk, each through a two-flop mcl_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.port_write", "u_reg_port.port_address", "u_reg_port.port_write_data"]
+to = ["u_reg_core.command_write", "u_reg_core.command_address", "u_reg_core.command_data"]
+reason = "the register side holds the command while its request is high; the core captures it through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "the core holds the read data while its acknowledge is high; the register side loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.first_stage", "u_core_reset.u_sync.second_stage"]
+reason = "core reset synchronizer, asserted asynchronously and released on clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["reg_rst_n"]
+to = ["u_reg_reset.u_sync.first_stage", "u_reg_reset.u_sync.second_stage"]
+reason = "register port reset synchronizer, asserted asynchronously and released on reg_clk"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n", "reg_rst_n"]
+to = ["u_core_reset.reset_seen_n", "u_reg_reset.port_reset_n"]
+reason = "the register after each reset synchronizer takes the reset's assertion through the synchronizer's clear, at any time, by design; its release comes from the second stage on the clock, and it starts the synchronous reset (stretched to 16 cycles in the core)"
