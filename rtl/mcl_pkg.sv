@@ -33,7 +33,6 @@ package mcl_pkg;
   localparam logic [1:0] FR_TABLE = 2'd3;   // fr_kind 0 to 2 are field result kinds
 
   // LINK WIDTHS
-  localparam int SLOT_BITS = 6;
   localparam int CLASS_BITS = 12;
   localparam int QUERY_DEPTH = 8;           // entries of each slice input FIFO, and credits
   localparam int CHAIN_LIMIT_RESET = 8;
