@@ -47,7 +47,8 @@ covers it.
      - high
      - ``WINDOW`` >= 0.85 x (latency + 1 + mean conflict and in-order delay),
        rechecked whenever a stage is added. The virus asserts a lookup
-       accepted in every cycle after warm-up.
+       accepted in every cycle after warm-up. At 24 slots it missed in 265
+       of 3,000 cycles, so ``WINDOW`` is 48.
      - performance model record; ``throughput`` run; the assertion in
        ``virus``
    * - DR-4
@@ -70,7 +71,8 @@ covers it.
      - A delay-matched tree per arm with equal branches to the four slice
        clock pins. Budget at SS and FF: 30 ps among slice pins, 40 ps inside
        a slice, 30 ps between the top's registers and the slices.
-     - the flat timing script on the routed top, at SS and FF
+     - the flat skew script on the routed top with both levels' parasitics,
+       at SS and FF
    * - DR-6
      - Counting the planned registers gives a slice far below its 24,000-cell
        estimate and a top far above its 18,000, so outlines derived from the
