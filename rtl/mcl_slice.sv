@@ -441,10 +441,24 @@ module mcl_slice
   end
 
   // CHECKS
-  field_fifo_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(field_fifo_push && field_fifo_full))
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  field_fifo_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(field_fifo_push && field_fifo_full))
     else $error("field query FIFO written while full");
 
-  cross_fifo_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(cross_fifo_push && cross_fifo_full))
+  cross_fifo_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(cross_fifo_push && cross_fifo_full))
     else $error("crossproduct query FIFO written while full");
 
 endmodule

@@ -23,7 +23,21 @@ module mcl_slice_credit (
   end
 
   // CHECKS
-  pending_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pending_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     pending <= 4'(mcl_pkg::QUERY_DEPTH))
     else $error("more credits pending than FIFO entries");
 

@@ -67,11 +67,25 @@ module mcl_slice_over_port (
   end
 
   // CHECKS
-  one_grant: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_grant: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     $onehot0({field_grant, cross_grant, table_grant}))
     else $error("overflow port granted twice");
 
-  table_wait_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) table_wait <= 4'd8)
+  table_wait_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) table_wait <= 4'd8)
     else $error("table command waited too long for the overflow array");
 
 endmodule

@@ -109,17 +109,31 @@ module mcl_slice_queue #(
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     ({1'b0, count} + {3'b000, push_count}) <= (5'(DEPTH) + {4'b0000, pop}))
     else $error("queue written beyond its depth");
 
-  no_underflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(pop && empty))
+  no_underflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(pop && empty))
     else $error("queue popped while empty");
 
-  push_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push_second && !push_first))
+  push_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(push_second && !push_first))
     else $error("second push without a first");
 
-  one_hot_selects: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  one_hot_selects: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     $onehot(read_select) && $onehot(write_select))
     else $error("queue pointer not one-hot");
 

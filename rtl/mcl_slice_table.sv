@@ -207,11 +207,25 @@ module mcl_slice_table (
   assign response_data = (operation == OP_READ) ? read_data[16 * response_beat +: 16] : 16'h0000;
 
   // CHECKS
-  data_beat_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  data_beat_order: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     !data_take || (command_beat == (second_beat ? 2'd2 : 2'd1)))
     else $error("table data beat out of order");
 
-  header_beat: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  header_beat: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     !header_take || (command_beat == 2'd0))
     else $error("table command does not start with its header");
 

@@ -369,7 +369,20 @@ module mcl_slice_walker #(
   assign {result_kind, result_slot, result_hit, result_error, result_data} = send_result;
 
   // CHECKS
+  // Gate-level runs start every register from random values, so the
+  // checks wait until the reset has been seen.
+  logic reset_seen;
   logic [4:0] probes_held;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   assign probes_held = {4'b0000, issue_valid}
                      + {4'b0000, read_valid}
@@ -378,15 +391,15 @@ module mcl_slice_walker #(
                      + {1'b0, chain_count}
                      + {1'b0, queue_count};
 
-  in_flight_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) in_flight <= 4'd8)
+  in_flight_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) in_flight <= 4'd8)
     else $error("walker holds more than eight probes");
 
-  no_lost_probe: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) probes_held == {1'b0, in_flight})
+  no_lost_probe: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) probes_held == {1'b0, in_flight})
     else $error("walker lost or duplicated a probe");
 
-  grant_needs_request: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(over_grant && !over_request))
+  grant_needs_request: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !(over_grant && !over_request))
     else $error("overflow grant without a request");
 
-  two_results: cover property (@(posedge clk) disable iff (reset_n !== 1'b1) bucket_done && chain_done);
+  two_results: cover property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) bucket_done && chain_done);
 
 endmodule
