@@ -207,6 +207,52 @@ xcheck:
 # CI checks the placed slice as soon as it is placed.
 ci-slice: equiv-slice scan-slice
 
+# WHOLE DESIGN
+# Flat timing and skew, the targets that sign-off leaves out (slice
+# utilization, top channels and corridors, SLVT share, SRAM power) and the
+# flat IR drop. They read what the levels' whole sign-off runs leave in their
+# folders: layout/final.v and final.def, parasitics/CORNER.spef,
+# power/instances.tsv and ir/. Timing runs one session for each corner and
+# mode, skew one for each corner in func, since shift uses the same tree.
+OWNCHECK := $(BUILD)/owncheck
+SIGNOFF_SLICE ?= $(BUILD)/signoff/mcl_slice
+SIGNOFF_TOP ?= $(BUILD)/signoff/mcl_top
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+flat_sessions = $(foreach mode,$(1),$(foreach corner,SS FF,$(corner):$(mode):constraints/mcl_top.$(mode).sdc:$(SIGNOFF_SLICE)/parasitics/$(corner).spef))
+.PHONY: flat-timing flat-skew design-targets flat-ir flat-timing-case flat-skew-case design-targets-case flat-ir-case
+
+# Arguments: check name, folder, sessions (corner:mode:constraints:slice
+# SPEF), checks. Each session's last line is added up; a session that ends
+# without one counts as a failure.
+define flat_check
+	@rm -rf $(2) && mkdir -p $(2)
+	@passed=0; failed=0; for session in $(3); do \
+	  set -- $$(echo $$session | tr : ' '); corner=$$1; mode=$$2; log=$(2)/$$1-$$2.log; \
+	  status=0; CHECK_NAME=$(1) CORNER=$$1 MODE=$$2 SDC=$$3 SLICE_SPEF=$$4 PARTS="$(4)" REPORT=$(2)/$$1-$$2.rpt \
+	    TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$1.spef \
+	    SLICE_NETLIST=$(SIGNOFF_SLICE)/layout/final.v $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=$$?; \
+	  grep -E "^(pass|FAIL) " $$log; \
+	  line=$$(grep -E "^$(1): [0-9]+ passed, [0-9]+ failed$$" $$log | tail -1); \
+	  if [ -z "$$line" ]; then tail -5 $$log; echo "$$corner $$mode: exit $$status without a result"; failed=$$((failed + 1)); continue; fi; \
+	  set -- $$line; passed=$$((passed + $$2)); failed=$$((failed + $$4)); \
+	  if [ $$status -ne 0 ] && [ $$4 -eq 0 ]; then failed=$$((failed + 1)); fi; \
+	done; echo "$(1): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
+flat-timing:
+	$(call flat_check,$@,$(OWNCHECK)/$@,$(call flat_sessions,func shift),timing)
+
+flat-skew:
+	$(call flat_check,$@,$(OWNCHECK)/$@,$(call flat_sessions,func),skew)
+
+design-targets:
+	python3 scripts/check_targets.py --name $@ --slice-def $(SIGNOFF_SLICE)/layout/final.def \
+	  --top-def $(SIGNOFF_TOP)/layout/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_VIEWS)/mcl_slice.lef \
+	  --power $(SIGNOFF_SLICE)/power/instances.tsv
+
+flat-ir:
+	python3 scripts/flat_ir.py --name $@ --top $(SIGNOFF_TOP) --slice $(SIGNOFF_SLICE)
+
 # BAD INPUTS
 equiv-slice-case: $(BUILD)/mcl_slice/place/done
 	@mkdir -p $(CASES)
@@ -223,10 +269,44 @@ xcheck-case:
 	@patch -s -o - rtl/mcl_reg_port.sv tests/cases/xcheck/reg_ack_reset.patch > $(CASES)/mcl_reg_port.sv
 	$(call xcheck_run,xcheck,$(CHECKS)/$@,$(patsubst rtl/mcl_reg_port.sv,$(CASES)/mcl_reg_port.sv,$(bench_sources)))
 
-check-cases:
-	@failed=0; for case in equiv-slice-case scan-slice-case xcheck-case; do \
+# The flat cases need the sign-off runs of both levels. Without them a case
+# stops at once and passes, so that signoff-cases reports it.
+flat_inputs = $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_TOP)/parasitics/SS.spef $(SIGNOFF_SLICE)/layout/final.v \
+  $(SIGNOFF_SLICE)/parasitics/SS.spef
+flat_missing = $(firstword $(filter-out $(wildcard $(flat_inputs)),$(flat_inputs)))
+
+flat-timing-case:
+	$(if $(flat_missing),@echo "no $(flat_missing) to run the bad input on",$(call flat_check,flat-timing,$(OWNCHECK)/$@,SS:func:tests/cases/flat_timing/jitter.sdc:$(SIGNOFF_SLICE)/parasitics/SS.spef,timing))
+
+flat-skew-case:
+	@mkdir -p $(OWNCHECK)/cases
+	$(if $(flat_missing),@echo "no $(flat_missing) to run the bad input on",@python3 tests/cases/flat_skew/heavy_clock.py $(SIGNOFF_SLICE)/parasitics/SS.spef $(OWNCHECK)/cases/heavy_clock_SS.spef)
+	$(if $(flat_missing),,$(call flat_check,flat-skew,$(OWNCHECK)/$@,SS:func:constraints/mcl_top.func.sdc:$(OWNCHECK)/cases/heavy_clock_SS.spef,skew))
+
+design-targets-case:
+	python3 scripts/check_targets.py --name design-targets --slice-def tests/cases/targets/bad_slice.def \
+	  --top-def tests/cases/targets/bad_top.def --lef $(TECH_LEF) $(CELL_LEFS) tests/cases/targets/bad_slice.lef \
+	  --power tests/cases/targets/bad_power.tsv
+
+flat-ir-case:
+	python3 scripts/flat_ir.py --name flat-ir --top tests/cases/flat_ir/top --slice tests/cases/flat_ir/slice
+
+# CI runs the cases that need no sign-off run; make signoff runs the two
+# flat ones after the levels' runs.
+CHECK_CASES := equiv-slice-case scan-slice-case xcheck-case design-targets-case flat-ir-case
+SIGNOFF_CASES := flat-timing-case flat-skew-case
+define run_cases
+	@failed=0; for case in $(2); do \
 	  if $(MAKE) --no-print-directory $$case; then echo "$$case passed on its bad input"; failed=$$((failed + 1)); fi; \
-	done; echo "$@: $$((3 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+	done; echo "$(1): $$(($(words $(2)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+.PHONY: signoff-cases
+
+check-cases:
+	$(call run_cases,$@,$(CHECK_CASES))
+
+signoff-cases:
+	$(call run_cases,$@,$(SIGNOFF_CASES))
 
 # CONTINUOUS INTEGRATION
 # Sign-off of the bench at both levels, the slice's flow through placement
@@ -265,3 +345,47 @@ ci:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# SIGN-OFF
+# Both levels from RTL to GDS and hand-off views, the sign-off command on
+# each level (the slice first, since the top's run reads the slice's
+# verdict), then the own checks on the layouts. Every step runs, and the
+# last line counts them.
+SIGNOFF_STEPS := signoff-mcl_slice signoff-mcl_top equiv-slice scan-slice scan-top xcheck \
+  flat-timing flat-skew design-targets flat-ir signoff-cases
+.PHONY: signoff signoff-mcl_slice signoff-mcl_top maps
+
+signoff-mcl_slice: views
+	$(SIGNOFF) run signoff/mcl_slice.toml -j $(THREADS) --out $(BUILD)/signoff/mcl_slice
+
+signoff-mcl_top: views
+	$(SIGNOFF) run signoff/mcl_top.toml -j $(THREADS) --out $(BUILD)/signoff/mcl_top
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# IR drop on each rail and the power of the cells in the virus run, drawn
+# from the sign-off runs. The SRAMs' power is left off the activity maps,
+# where each would fill one bin, and so are the slices' on the top's map.
+# The report line gives their sum.
+SUPPLY_VOLTS = 0.63
+map_bin_mcl_slice = --bin 1.5 --scale 3
+map_bin_mcl_top = --bin 4 --scale 2
+define draw_maps
+	python3 scripts/heat_map.py --def $(BUILD)/signoff/$(1)/layout/final.def --voltage $(BUILD)/signoff/$(1)/ir/VDD.voltage.csv \
+	  --supply $(SUPPLY_VOLTS) $(map_bin_$(1)) --out $(BUILD)/maps/$(1)_ir_vdd.png
+	python3 scripts/heat_map.py --def $(BUILD)/signoff/$(1)/layout/final.def --voltage $(BUILD)/signoff/$(1)/ir/VSS.voltage.csv \
+	  $(map_bin_$(1)) --out $(BUILD)/maps/$(1)_ir_vss.png
+	python3 scripts/heat_map.py --def $(BUILD)/signoff/$(1)/layout/final.def --power $(BUILD)/signoff/$(1)/power/instances.tsv \
+	  --skip '^(fakeram|mcl_slice)' $(map_bin_$(1)) --out $(BUILD)/maps/$(1)_power.png
+endef
+
+maps:
+	@mkdir -p $(BUILD)/maps
+	$(call draw_maps,mcl_slice)
+	$(call draw_maps,mcl_top)
