@@ -284,8 +284,9 @@ Sizes and outlines
 ------------------
 
 The plan's cell estimates (24,000 a slice, 18,000 at the top) are not what the
-function needs, so every outline follows the first synthesis. The design
-comes to about 152,000 placed cells, against the 210,000 of the estimates.
+function needs, so every outline follows the first synthesis. With
+``WINDOW`` at 48 the design comes to about 207,000 placed cells without taps
+and fill (229,000 with taps), against the 210,000 of the mission.
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +301,11 @@ comes to about 152,000 placed cells, against the 210,000 of the estimates.
      - 2,888
      - 3,576 (2,107 of it SRAM)
      - 11,881 routed, with 1,219 taps
-   * - ``mcl_top`` at ``WINDOW`` 24
-     - 51,155
-     - 8,257
-     - 6,876
-     - 58,372
+   * - ``mcl_top`` at ``WINDOW`` 48
+     - 94,380
+     - 14,401
+     - 12,972
+     - 134,014 routed, with 11,983 taps and without the slices
 
 The slice's core follows from its cells (counted as their scan twins) plus
 12% for the tree, repair, port buffers and taps, and its SRAMs, at 53%:
@@ -322,11 +323,17 @@ step across on M6: 140 x 0.064 um / 0.75 = 11.9 um, within the 12 um limit.
 The south corridor carries an arm's 560 nets at 75% of the M4 and M6 tracks,
 560 / (0.75 x (1 / 0.048 + 1 / 0.064)) = 20.5 um, plus 7 um for the clock
 branches, reset and scan: 27.5 um. The corner holds the top's logic at 60%
-density after 10% growth, 13,700 um2, more than the slice width times the
-slice height plus the corridor (88.4 x 117.2 um). Both corridors therefore
-grow by 15 um: a west corridor of 15.3 um and a south corridor of 42.9 um,
-which keeps the inner edges straight. The corner is then 103.7 x 132.6 um and
-the L's bounding box 497.2 x 531.1 um, with 110,640 um2 of core.
+density after 10% growth. Its cells, counted as their scan twins, take
+14,022 um2, so the corner needs 25,706 um2, far more than the slice width
+times the slice height plus the corridor (88.4 x 117.2 um). Both sides of
+the corner therefore grow by 58.2 um, which becomes a west corridor of
+58.5 um and widens the south corridor to 85.9 um, so the inner edges stay
+straight. The corner is then 146.9 x 175.5 um, and the die is an L of
+540.4 x 574.0 um with arms 151.2 and 179.8 um wide, 156,784 um2 in all.
+The corridors are far wider than the crossbar needs, because the corner grows
+in both directions. Global placement takes them at a fifth of their area, so
+the window's logic stays in the corner and the corridors keep room for the
+crossbar's repeaters.
 
 Clock skew and IR drop budgets
 ------------------------------
