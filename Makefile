@@ -309,10 +309,12 @@ signoff-cases:
 	$(call run_cases,$@,$(SIGNOFF_CASES))
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the bench at both levels, the slice's flow through placement
-# with its equivalence and scan checks, the early sign-off of both levels,
-# the floorplan check and the bad inputs of the own checks. Every step runs,
-# and the last line counts them.
+# Sign-off of the bench at both levels with its mutants and coverage (the
+# top's mutants take most of the time: about 20 minutes at -j 4, the
+# slice's 4), the slice's flow through placement with its equivalence and
+# scan checks, the early sign-off of both levels, the floorplan check and
+# the bad inputs of the own checks. Every step runs, and the last line
+# counts them.
 SIGNOFF ?= signoff
 CI := $(BUILD)/ci
 CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -320,7 +322,7 @@ CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_22
 CI_STEPS := function-mcl_top function-mcl_slice ci-slice early-mcl_slice early-mcl_top floorplan-mcl_slice floorplan-case check-cases
 .PHONY: ci $(filter-out ci-slice check-cases,$(CI_STEPS))
 
-$(foreach block,$(BLOCKS),$(eval function-$(block): ; $$(SIGNOFF) run signoff/$(block).toml --only lock,design,bench -j 8 --out $$(CI)/function-$(block)))
+$(foreach block,$(BLOCKS),$(eval function-$(block): ; $$(SIGNOFF) run signoff/$(block).toml --only lock,design,bench,mutants,coverage -j 8 --out $$(CI)/function-$(block)))
 
 early-mcl_slice: $(BUILD)/mcl_slice/place/done
 	$(SIGNOFF) run signoff/mcl_slice.toml --early $(BUILD)/mcl_slice/place/mcl_slice.def -j 8 --out $(CI)/$@

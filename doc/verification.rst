@@ -19,8 +19,9 @@ Files
      - Contents
    * - ``model/mcl_model.sv``
      - package ``mcl_model``: the probe hash, entry formats, the lookup
-       resolution, table building functions and the change log of the
-       scoreboard, with a self test that every run calls first
+       resolution, table building functions (overflow entries at the lowest
+       free index, or at random ones for the hotspots) and the change log of
+       the scoreboard, with a self test that every run calls first
    * - ``tb/mcl_tb_tables.sv``
      - package ``mcl_tb_tables``: the tables of each run, built on the model
    * - ``tb/mcl_tb.sv``
@@ -168,8 +169,11 @@ Runs
        ``GROUP_LEN`` and ``CHAIN_LIMIT`` drawn (including a write below 8),
        random gaps, ``res_ready`` high 30 to 100% of cycles, and table writes
        that change routes, invalidate field entries and add chained routes
-       while lookups run
-     - every result against the model, old and new contents as allowed
+       while lookups run; then a hotspot on every third slice from the seed's
+       on (seed 1: slices 0, 3, 6; seed 2: 1, 4, 7; seed 3: 2, 5), below
+     - every result against the model, old and new contents as allowed; in
+       each hotspot the window full (48 lookups) at least once, the table read
+       equal to the model's entry, and some lookup ended at the chain limit
      - R-4
    * - ``chains``
      - one source chain (field walker) and one (*,G) chain (crossproduct
@@ -189,14 +193,17 @@ Runs
        phases of a ``clk`` cycle during traffic, with a table write cut in
        every other one; three one-cycle pulses with a lookup offered every
        cycle; an access in the first ``reg_clk`` cycle after ``rst_n``
-       rises; ``rst_n`` during a clear
+       rises; a ``GROUP_LEN`` write 0 to 14 ``reg_clk`` cycles after
+       ``rst_n`` rises; ``rst_n`` during a clear; both resets with
+       ``test_mode`` at 1, then both in functional mode and a clear
      - see below
      - DR-1, DR-7, DR-8, DR-9, R-1, R-3, R-5
    * - ``reg_reset``
      - lookups throughout; ``reg_rst_n`` with no access; a ``TABLE_CMD`` read
        cut by ``reg_rst_n`` 0 to 7 cycles after the request, then at once a
        write of the same entry that changes a route; table writes cut by
-       ``reg_rst_n``; ``reg_rst_n`` during a clear
+       ``reg_rst_n``; ``reg_rst_n`` during a clear; a ``GROUP_LEN`` write cut
+       by ``reg_rst_n`` at 21 times from 0.3 to 11.3 ns after its request
      - see below
      - DR-8, R-2
    * - ``regs``
@@ -206,6 +213,36 @@ Runs
        flight
      - see below
      - DR-2
+
+Hotspot (``random`` runs)
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The uniform tables of the other runs never hold a slice's field link busy for
+long, so the window never waits for one slice with gaps between the slots
+that need it. Each hotspot adds to the run's tables, for its slice:
+
+* two sources and two groups whose three field probes all land in the slice,
+  with (*,G) classes whose probes land there too and source classes that put
+  one (S,G) kind there as well; then two sources and two groups whose field
+  probes all go elsewhere, so that a quarter of the lookups never need the
+  slice and the slots that do are scattered over the window;
+* the first source and group in their buckets, their (*,G) /32 and (S,G)
+  /32 routes one decoy deep and their (*,G) /L route two, so that a chain
+  limit of 0 or 1 ends probes of both walkers of the slice; the other field
+  entries two to four decoys deep, which slows the field walker until the
+  query FIFO and the credits run out; about half of the other routes one or
+  two deep;
+* overflow entries at random free indices, so that next pointers carry every
+  bit set and clear, where the other runs take the lowest free index.
+
+Lookups are offered every cycle: 160 at ``CHAIN_LIMIT`` 8 with ``res_ready``
+high (even slices) or high 60% of cycles (odd slices), then 40 each at limits 0
+and 1 with ``res_ready`` high 80% of cycles. During the first burst a field
+entry of the slice is read through ``TABLE_CMD`` and must equal the model's,
+and one table change is made, both over the busy field link. Every result is
+checked against the model, each hotspot must have 48 lookups in flight at
+once (the ``WINDOW`` of the specification), and some lookup of the run must
+end at the chain limit.
 
 Core reset
 ^^^^^^^^^^
@@ -224,6 +261,14 @@ Core reset
   the first cycle in which ``req_ready`` is high, and results follow.
 * The access in the first ``reg_clk`` cycle after ``rst_n`` rises must be
   reported as aborted, and the ``GROUP_LEN`` it writes reads either value.
+* A ``GROUP_LEN`` write whose request rises 12 ``reg_clk`` cycles or more
+  after ``rst_n`` rose must not be reported as aborted. A write that is not
+  aborted must read back, and an aborted one leaves either value. The run
+  prints the latest offset that was aborted.
+* With ``test_mode`` at 1, ``req_ready``, ``res_valid`` and ``reg_ack`` are low
+  while the resets are low (the checks of every run, and once more three
+  ``reg_clk`` edges in). After both resets in functional mode and a clear,
+  ``PORT_STATUS`` reads 0 and lookups resolve against the cleared tables.
 * A clear cut by ``rst_n`` completes with ``PORT_STATUS`` = 3, and a second read
   gives 2. A new clear then gives 0, and lookups on the cleared tables miss.
 
@@ -238,6 +283,10 @@ Register port reset
 * A cut table write leaves the old or the new entry.
 * A clear cut by ``reg_rst_n`` still clears, ``PORT_STATUS`` reads 0 at once,
   and lookups after it miss.
+* A ``GROUP_LEN`` write cut by ``reg_rst_n`` at any of 21 times after its
+  request, before or after the core has taken it, leaves the old or the new
+  value, ``PORT_STATUS`` reads 0 after it, the next access is acknowledged,
+  and lookups then resolve with the length read back.
 
 Registers
 ^^^^^^^^^
@@ -291,21 +340,152 @@ specification's limit.
    * - Figure
      - Run
      - Limit
+     - ``WINDOW`` 48
    * - ``latency_cycles``
      - ``smoke``
      - at most 28
+     - 22
    * - ``lookups_per_kcycle``
      - ``throughput``
      - at least 850
+     - 1000
    * - ``chain_step_cycles``
      - ``chains``
      - at most 2
+     - 2
+
+The values are those of ``signoff run signoff/mcl_top.toml --only
+lock,design,bench`` at ``WINDOW`` 48, and the same at the slice level, where
+every run passes; ``virus`` accepts a lookup in every one of its 3,000 cycles.
+The ten runs take about 16 s of Verilator time together on a shared machine
+(sign-off's ``rtl_simulation_s``; 23 s while the mutants run beside them),
+against the 40 s allowed; the hotspots of the three ``random`` runs take
+about half of it, most of that in loading their tables.
 
 The other limits that the bench applies are the contended chain step of 3
 cycles plus 1 for a waiting table command, the acknowledge bound of 400
 ``reg_clk`` cycles, ``req_ready`` within 40 cycles of ``rst_n`` rising, the
 12 ``reg_clk`` cycles of abort answers after ``rst_n`` rises, and the 256-cycle
 clear.
+
+Mutants and coverage
+--------------------
+
+Sign-off draws mutants in the RTL and runs every bench run on each, and
+measures line and branch coverage over all runs (``signoff help function``).
+The figures below are from ``signoff run signoff/mcl_top.toml --only
+lock,design,bench,mutants,coverage -j 4 --out build/verif/all-mcl_top`` and
+the same for ``signoff/mcl_slice.toml`` (``build/verif/all-mcl_slice``), with
+the default draw, on the bench described here. They took 19 min 34 s and
+4 min 27 s at ``-j 4`` on a shared machine, almost all of it the mutants; CI
+runs the same checks at ``-j 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all (bar 26 of 30)
+     - Mutants, control (bar 14 of 20)
+     - Lines (bar 90%)
+     - Branches (bar 90%)
+   * - ``mcl_top``
+     - 27 of 30 caught (90%), 1 more proved equivalent
+     - 15 of 20 (75%), 3 more proved equivalent
+     - 99.6% (937 of 941)
+     - 99.1% (346 of 349)
+   * - ``mcl_slice`` (``u_slice0``)
+     - 28 of 30 (93%), 1 more proved equivalent, 2 set aside (RAM pins)
+     - 18 of 20 (90%)
+     - 98.8% (318 of 322)
+     - 98.5% (133 of 135)
+
+Before the hotspots the top caught 25 of 30 and 14 of 20, the slice 28 of 30
+and 17 of 20. The hotspots catch a slice's field credit counter stuck at
+eight (a credit returned in every cycle, so the query FIFO overflows once the
+walker backs up), a flipped pointer bit in a crossproduct chain start queue,
+``CHAIN_LIMIT`` 0 ignored by a crossproduct walker, and a second result
+written over the head of a full field result queue.
+
+Survivors, with the reason each is kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Reason
+   * - top: ``u_field_arbiter`` of slice 1, one term of the lowest-slot
+       prefix (slots 32 to 35 into slot 36) of the wrapped half
+     - grants two slots at once only when slice 1's waiting field probes all
+       lie below the window head, begin in slots 32 to 35 and skip slot 36
+       while slot 37 waits; that needs some 32 lookups waiting for their
+       results ahead of the oldest probe still waiting for the slice. The
+       hotspots scatter the waiting slots over a full window, but no run
+       reaches this arrangement.
+   * - top: ``u_reg_reset.u_sync.first_stage`` not reset
+     - the register port's reset synchronizer then releases one ``reg_clk``
+       cycle early; the specification gives no release latency, so no check
+       derived from it can tell.
+   * - top: reset term of the request register's clock gate
+       (``u_request_gate``), and of a slot's field result gate
+       (``g_field[2].u_field_gate``)
+     - the gates no longer open during ``rst_n``, but the registers behind
+       them have no reset and are read only after an acceptance or a field
+       result loads them: no output changes (not proved within the minute).
+   * - top: ``data_take`` of slice 6's table unit without its state term
+     - differs only when a table beat reaches the head of the field FIFO
+       outside the idle and data states; the top has one command out at a
+       time and sends its beats in consecutive cycles, so no input leads
+       there.
+   * - top: ``empty`` of slice 1's crossproduct FIFO resets to 0
+     - after each reset the walker walks the eight stale FIFO entries twice
+       and returns sixteen extra credits, which wrap the top's counter back to
+       eight; its stale results would corrupt a lookup only if they reached a
+       slot whose crossproduct probes are already out, and in no run did one
+       arrive that late.
+   * - top: ``credits_full`` inverted
+     - ``STATUS`` bit 1 and the hold drop right after ``rst_n`` instead of
+       after the slices return their credits; accesses are answered as
+       aborted during that time, and the specification gives ``req_ready``
+       an upper bound only, so no port shows it.
+   * - top: storage clock gate of slice 1's field result queue open in every
+       cycle
+     - rewrites the entry under the write pointer without a push, which
+       differs only while the queue holds eight results; the hotspots fill
+       such a queue to seven (they catch the slice's mutant that overwrites
+       the entry after the pointer), but no run makes this one visible.
+   * - slice: issue register gate of the crossproduct walker always open
+     - the register loads in every cycle, and the read stage takes it only in
+       the cycle after a probe is taken, when both hold that probe.
+   * - slice: ``in_flight`` of the field walker resets to 4
+     - the walker then holds four probes instead of eight: slower, with the
+       same results, and the rate and latency bounds still met.
+   * - slice: storage clock gate of the crossproduct result queue open in
+       every cycle
+     - rewrites the entry under the write pointer without a push, which
+       differs only while the queue holds eight results. The queue fills only
+       while bucket results come every cycle and chain results every other
+       cycle for several cycles; no run makes this visible.
+   * - slice: ``fr_hit`` high on table response beats
+     - the top ignores ``fr_hit`` on response beats, and the plan defines it
+       only for probes; the slice is tested at the top's ports alone.
+
+Coverage not reached, besides the state codes that the sign-off
+configurations exclude with their reasons (no input reaches the unused codes
+of the register core's, the table unit's and the walker's state registers):
+
+* ``mcl_reg_core.sv`` line 287, an access whose request falls between its
+  capture and ``CORE_EXECUTE``: ``port_request`` stays high for at least one
+  ``reg_clk`` period (4.5 core cycles) and changes only at a ``reg_clk``
+  edge, so the core always still sees it there.
+* ``mcl_slice_table.sv`` line 113, the table unit waiting for a data beat:
+  the top sends the three beats of a write in consecutive cycles.
+* ``mcl_slice_queue.sv`` lines 66 to 69, two results pushed into a result
+  queue in a cycle without a pop: only the field walker's queue, during the
+  one-cycle answer of a command such as ``CHAIN_LIMIT``, with a bucket result
+  and a chain result finishing in that cycle. The hotspots rewrite
+  ``CHAIN_LIMIT`` with its value four times while chained field probes are
+  in flight, but no run meets that cycle.
 
 Points the specification leaves open
 ------------------------------------
@@ -338,15 +518,23 @@ The bench takes these readings, and each can be argued:
   lookup ahead of it, since results leave in order.
 * The busy bit of ``STATUS`` cannot be seen during a clear, because the port is
   held by the clear until it ends, so only its 0 after the clear is checked.
+* The 12 ``reg_clk`` cycles of abort answers are counted from ``rst_n`` rising
+  to ``reg_req`` rising: a request that rises later must not be aborted.
+* A register write cut by ``reg_rst_n`` is either taken by the core, whose
+  effect then stands, or not; the bench cannot tell which, so either value is
+  accepted.
 
 Not covered by the bench
 ------------------------
 
-* Scan shift and ``test_mode``, which a separate shift simulation checks.
+* Scan shift, which a separate shift simulation checks, and ``test_mode``
+  beyond its hand-off of the two resets.
 * Internal invariants such as FIFO overflow or credit counters above the
   FIFO depth, which the RTL's own assertions check.
 * Timing, skew, power and layout findings (DR-5, DR-6, DR-10, DR-12, DR-13),
   which the flow's reports cover.
+* The mutant survivors and the coverage points listed under Mutants and
+  coverage above.
 
 Performance model
 -----------------

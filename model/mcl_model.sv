@@ -194,12 +194,14 @@ package mcl_model;
     bit overflow_used [8][256];
     int group_len;
     int chain_limit;
+    bit spread;                 // overflow entries at random free indices, not the lowest
     write_t writes[$];
     change_t changes[$];
     int next_change;
 
     function new();
       next_change = 0;
+      spread = 1'b0;
       clear();
       reset_config();
     endfunction
@@ -332,7 +334,19 @@ package mcl_model;
       writes.push_back(item);
     endfunction
 
+    // Random indices reach every bit of a next pointer; the lowest free one keeps the
+    // upper entries free for tests that write entries no chain reaches.
     function int allocate(int slice);
+      int index;
+      if (spread) begin
+        for (int attempt = 0; attempt < 64; attempt++) begin
+          index = int'($urandom % 256);
+          if (!overflow_used[slice][index]) begin
+            overflow_used[slice][index] = 1'b1;
+            return index;
+          end
+        end
+      end
       for (int i = 0; i < 256; i++) begin
         if (!overflow_used[slice][i]) begin
           overflow_used[slice][i] = 1'b1;

@@ -40,3 +40,14 @@ input_ns = [0.0, 0.533]
 output_ns = [0.0, 0.533]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Coverage: state codes that no input reaches
+[[coverage.exclude]]
+module = "mcl_slice_table"
+text = ["default: begin"]
+reason = "state resets to TABLE_IDLE and is only ever assigned one of the seven named codes of table_state_t, so no input reaches code 7 (the text also names the default arms of the operation and array cases, a clear and array 3, which the bench reaches)"
+
+[[coverage.exclude]]
+module = "mcl_slice_walker"
+text = ["default: begin"]
+reason = "walk_state resets to WALK_IDLE and is only ever assigned one of the three named codes of walk_state_t, so no input reaches code 3"

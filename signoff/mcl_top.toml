@@ -26,10 +26,10 @@ name = "shift"
 sdc = ["constraints/mcl_top.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "mcl_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched through the slices after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched through the slices after global placement, which rewires the slices' scan inputs"
 
 [power]
 mode = "func"
@@ -132,3 +132,19 @@ modes = ["func"]
 from = ["rst_n", "reg_rst_n"]
 to = ["u_core_reset.reset_seen_n", "u_reg_reset.port_reset_n"]
 reason = "the register after each reset synchronizer takes the reset's assertion through the synchronizer's clear, at any time, by design; its release comes from the second stage on the clock, and it starts the synchronous reset (stretched to 16 cycles in the core)"
+
+# Coverage: state codes that no input reaches
+[[coverage.exclude]]
+module = "mcl_reg_core"
+text = ["default: begin"]
+reason = "state resets to CORE_IDLE and is only ever assigned one of the six named codes of core_state_t, so no input reaches codes 6 and 7"
+
+[[coverage.exclude]]
+module = "mcl_slice_table"
+text = ["default: begin"]
+reason = "state resets to TABLE_IDLE and is only ever assigned one of the seven named codes of table_state_t, so no input reaches code 7 (the text also names the default arms of the operation and array cases, a clear and array 3, which the bench reaches)"
+
+[[coverage.exclude]]
+module = "mcl_slice_walker"
+text = ["default: begin"]
+reason = "walk_state resets to WALK_IDLE and is only ever assigned one of the three named codes of walk_state_t, so no input reaches code 3"

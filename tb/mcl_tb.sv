@@ -28,6 +28,7 @@ module mcl_tb;
   localparam int STEP_BOUND = 2;
   localparam int CONTENDED_STEP = 3;
   localparam int CLEAR_CYCLES = 256;
+  localparam int WINDOW_SLOTS = 48;              // lookups in flight, the interface's WINDOW
   localparam real REG_PERIOD_NS = 4.0;
   localparam real REG_PHASE_NS = 1.713;          // odd picoseconds, so never on a clk edge
   localparam real PORT_HOLD_NS = 0.2;
@@ -173,6 +174,7 @@ module mcl_tb;
   bit port_cut = 1'b0;
   bit access_acked_last = 1'b0;
   longint ack_rise_ps = 0;
+  longint req_rise_ps = 0;
   longint last_ack_ps = 0;
   bit ack_previous = 1'b0;
   bit reg_reset_seen = 1'b0;
@@ -383,7 +385,7 @@ module mcl_tb;
   endtask
 
   always @(posedge clk) begin
-    if (res_valid === 1'b1) begin
+    if (resets_applied && res_valid === 1'b1) begin
       if (flight.size() == 0) begin
         fail($sformatf("result with tag 0x%04h while no lookup is in flight", res_tag));
       end else begin
@@ -465,6 +467,7 @@ module mcl_tb;
   end
 
   always @(posedge reg_ack) ack_rise_ps = now_ps();
+  always @(posedge reg_req) req_rise_ps = now_ps();
 
   always @(posedge clk) begin
     if (virus_check && !(req_valid && req_ready)) begin
@@ -952,6 +955,65 @@ module mcl_tb;
       drain();
     end
     ready_percent = 100;
+    random_hotspots(((seed - 1) % 3 + 3) % 3);
+  endtask
+
+  // HOTSPOT
+  // Half of the sources and groups send every field probe to one slice, whose field
+  // walker long chains slow down, so the window fills and wraps with the slots that
+  // wait for the slice scattered over it, and the slice's query FIFOs and chain queues
+  // fill. A table read and a table change go over the busy field link, and the chain
+  // limits 0 and 1 follow on the same tables. Each random run takes every third slice,
+  // from the slice of its seed on.
+  task automatic random_hotspots(int first);
+    int limits [3] = '{8, 0, 1};
+    int index;
+    bit [63:0] got;
+    int most;
+    model.spread = 1'b1;
+    most = most_in_flight;
+    for (int s = first; s < 8; s += 3) begin
+      most_in_flight = 0;
+      builder.build_hotspot(s, 2, pool_source, pool_group);
+      load_writes();
+      foreach (limits[l]) begin
+        if (limits[l] != model.chain_limit) set_config(24, limits[l]);
+        ready_percent = (l == 0) ? ((s % 2 == 0) ? 100 : 60) : 80;
+        gap_percent = 0;
+        unknown_percent = 0;
+        feed_remaining = (l == 0) ? 160 : 40;
+        if (l == 0) begin
+          // a table read and a table change while the slice's field link is full
+          repeat (60) @(posedge clk);
+          do index = pick(0, 255);
+          while (model.entries[s][ARRAY_FIELD][index] == 64'h0);
+          table_read(s, ARRAY_FIELD, index, got);
+          if (got != model.entries[s][ARRAY_FIELD][index])
+            fail($sformatf("slice %0d field entry %0d reads 0x%016h during traffic, expected 0x%016h",
+                           s, index, got, model.entries[s][ARRAY_FIELD][index]));
+          random_change();
+          // CHAIN_LIMIT rewritten with its value: a command to every slice that
+          // answers at once, while field probes and chains are in flight, and that
+          // changes no result
+          repeat (4) begin
+            repeat (pick(5, 30)) @(posedge clk);
+            write_register(ADDR_CHAIN_LIMIT, 32'(model.chain_limit));
+          end
+        end
+        drain();
+      end
+      set_config(24, 8);
+      note($sformatf("hotspot slice %0d: most in flight %0d, errors seen %0d", s, most_in_flight,
+                     error_seen));
+      if (most_in_flight < WINDOW_SLOTS)
+        fail($sformatf("hotspot on slice %0d filled %0d window slots, not %0d", s, most_in_flight,
+                       WINDOW_SLOTS));
+      if (most_in_flight > most) most = most_in_flight;
+    end
+    most_in_flight = most;
+    model.spread = 1'b0;
+    ready_percent = 100;
+    if (error_seen == 0) fail("no lookup ended at the chain limit");
   endtask
 
   // CHAINS
@@ -1350,6 +1412,87 @@ module mcl_tb;
     drain();
   endtask
 
+  // An access whose request rises 0 to 14 reg_clk cycles after rst_n may be aborted
+  // only within the first 12 cycles, and an aborted write leaves either value.
+  task automatic core_reset_abort_window();
+    bit [31:0] port_status;
+    bit [31:0] value;
+    longint after_ps;
+    int latest;
+    latest = -1;
+    for (int offset = 0; offset <= ABORT_WINDOW + 2; offset++) begin
+      drain();
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      repeat (2) @(posedge clk);
+      #(period_ns * (0.15 + 0.05 * real'(offset)));
+      rst_n = 1'b1;
+      repeat (offset) @(posedge reg_clk);
+      write_register(ADDR_GROUP_LEN, 32'(9 + offset));
+      after_ps = req_rise_ps - rst_rise_ps;
+      read_register(ADDR_PORT_STATUS, port_status);
+      wait_ready(1'b0);
+      wait_port_settled();
+      read_register(ADDR_GROUP_LEN, value);
+      if (port_status[0] && after_ps >= longint'(ABORT_WINDOW * REG_PERIOD_NS * 1000.0))
+        fail($sformatf("access %0.1f ns after rst_n rose was aborted", real'(after_ps) / 1000.0));
+      if (port_status[0] && value != 32'(9 + offset) && value != 32'd24)
+        fail($sformatf("aborted GROUP_LEN write left %0d", value));
+      if (!port_status[0] && value != 32'(9 + offset))
+        fail($sformatf("GROUP_LEN write %0.1f ns after rst_n rose, not aborted, left %0d",
+                       real'(after_ps) / 1000.0, value));
+      if (port_status[0]) latest = offset;
+      model.group_len = int'(value);
+      ready_percent = 100;
+      gap_percent = 0;
+      feed_remaining = 20;
+    end
+    drain();
+    note($sformatf("abort window: last aborted access %0d reg_clk cycles after rst_n rose", latest));
+    set_config(24, 8);
+  endtask
+
+  // test_mode hands both resets to the tester. The handshake outputs stay low while
+  // each reset is low, as the checks above see at every edge, and after a reset in
+  // functional mode and a clear the block resolves lookups again.
+  task automatic core_reset_test_mode();
+    drain();
+    test_mode = 1'b1;
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    if (req_ready !== 1'b0 || res_valid !== 1'b0 || reg_ack !== 1'b0)
+      fail("handshake output high during a reset in test_mode");
+    #(0.9);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    test_mode = 1'b0;
+    #(1.3);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    #(1.1);
+    reg_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    #(0.37 * period_ns);
+    rst_n = 1'b1;
+    wait_ready(1'b1);
+    wait_port_settled();
+    staged_known = 3'b000;
+    expect_register(ADDR_PORT_STATUS, 32'h0, "after reg_rst_n");
+    clear_tables();
+    expect_register(ADDR_PORT_STATUS, 32'h0, "after the clear that follows test_mode");
+    ready_percent = 100;
+    gap_percent = 10;
+    unknown_percent = 0;
+    feed_remaining = 40;
+    drain();
+    if (match_seen[MATCH_NONE] == 0) fail("no lookup missed after the clear");
+  endtask
+
   task automatic test_core_reset();
     core_reset_accesses();
     builder.build_pool(5, 5, 2, 3, 15, 10, pool_source, pool_group);
@@ -1357,7 +1500,9 @@ module mcl_tb;
     core_reset_phases();
     core_reset_pulses();
     core_reset_first_access();
+    core_reset_abort_window();
     core_reset_clear();
+    core_reset_test_mode();
   endtask
 
   // REGISTER PORT RESET
@@ -1484,6 +1629,25 @@ module mcl_tb;
     unknown_percent = 0;
     feed_remaining = 60;
     drain();
+
+    // a register write cut by the reset at 21 times after its request, which the core
+    // may have started or not: the value is old or new, PORT_STATUS reads 0 and the
+    // port answers the next access
+    for (int k = 0; k <= 20; k++) begin
+      previous[31:0] = 32'(model.group_len);
+      issue(1'b1, ADDR_GROUP_LEN, 32'(10 + k), id);
+      while (reg_req !== 1'b1) @(posedge reg_req);
+      port_reset(0.3 + 0.55 * real'(k));
+      complete(id, ignored);
+      expect_register(ADDR_PORT_STATUS, 32'h0, "after reg_rst_n cut a register write");
+      read_register(ADDR_GROUP_LEN, status);
+      if (status != 32'(10 + k) && status != previous[31:0])
+        fail($sformatf("GROUP_LEN write cut by reg_rst_n left %0d", status));
+      model.group_len = int'(status);
+    end
+    feed_remaining = 40;
+    drain();
+    set_config(24, 8);
   endtask
 
   // REGISTERS

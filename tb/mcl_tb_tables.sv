@@ -391,6 +391,81 @@ package mcl_tb_tables;
                                        16'($urandom))));
     endfunction
 
+    // HOTSPOT
+    // Sources and groups whose three field probes all land in one slice, with classes
+    // whose (*,G) probes land there too, and source classes that put one (S,G) kind
+    // there as well. The first source and group find their field entries in the bucket,
+    // and their (*,G) /32 and (S,G) /32 routes sit one decoy deep and the (*,G) /L route
+    // two, so every chain limit from 0 on ends some probe of both walkers in the slice.
+    // The other field entries sit two to four decoys deep, which slows the field
+    // walker until the window backs up, and about half of the other routes one or two,
+    // all in overflow entries spread over the whole array. Then as many sources and
+    // groups whose field probes all go to other slices, so that the slots waiting for
+    // the slice are scattered over the window.
+    function void build_hotspot(int slice, int count, ref bit [31:0] sources[$],
+                                ref bit [31:0] groups[$]);
+      bit [11:0] source_class [$];
+      bit [11:0] group_class [$];
+      bit [11:0] prefix_class [$];
+      bit [11:0] class_id;
+      bit [31:0] key;
+      bit [63:0] entry;
+      int decoys;
+      sources.delete();
+      groups.delete();
+      for (int j = 0; j < count; j++) begin
+        groups.push_back(group_key(8'h1 << slice, 8'h1 << slice, 24, 32'hE0000000, 32'h0FFFFFFF,
+                                   1'b1, 1'b1));
+        do class_id = random_class();
+        while (slice_of(KIND_STAR_GROUP, cross_key(12'h0, class_id)) != slice);
+        group_class.push_back(class_id);
+        do class_id = random_class();
+        while (slice_of(KIND_STAR_PREFIX, cross_key(12'h0, class_id)) != slice);
+        prefix_class.push_back(class_id);
+        void'(model.insert(field_entry(KIND_GROUP, groups[j], group_class[j]),
+                           (j > 0) ? pick(2, 4) : 0));
+        void'(model.insert(field_entry(KIND_PREFIX, prefix(groups[j], 24), prefix_class[j]),
+                           (j > 0) ? pick(2, 4) : 0));
+      end
+      for (int i = 0; i < count; i++) begin
+        sources.push_back(free_key(KIND_SOURCE, slice, 32'h0A000000, 32'h00FFFFFF));
+        do class_id = random_class();
+        while ((i % 2 == 0 &&
+                slice_of(KIND_SG_GROUP, cross_key(class_id, group_class[0])) != slice) ||
+               (i % 2 == 1 &&
+                slice_of(KIND_SG_PREFIX, cross_key(class_id, prefix_class[0])) != slice));
+        source_class.push_back(class_id);
+        void'(model.insert(field_entry(KIND_SOURCE, sources[i], source_class[i]),
+                           (i > 0) ? pick(2, 4) : 0));
+      end
+      void'(model.insert(route(KIND_STAR_GROUP, 12'h0, group_class[0]), 1));
+      void'(model.insert(route(KIND_STAR_PREFIX, 12'h0, prefix_class[0]), 2));
+      void'(model.insert(route(KIND_SG_GROUP, source_class[0], group_class[0]), 1));
+      for (int j = 0; j < count; j++) begin
+        if (j > 0 && chance(70))
+          void'(model.insert(route(KIND_STAR_GROUP, 12'h0, group_class[j]),
+                             chance(50) ? pick(1, 2) : 0));
+        if (j > 0 && chance(70))
+          void'(model.insert(route(KIND_STAR_PREFIX, 12'h0, prefix_class[j]),
+                             chance(50) ? pick(1, 2) : 0));
+        for (int i = 0; i < count; i++) begin
+          for (int kind = 4; kind <= 5; kind++) begin
+            key = cross_key(source_class[i], (kind == 4) ? group_class[j] : prefix_class[j]);
+            if (!chance(50) || model.probe(3'(kind), key, 255).hit) continue;
+            entry = route(3'(kind), key[23:12], key[11:0]);
+            void'(model.insert(entry, chance(50) ? pick(1, 2) : 0));
+          end
+        end
+      end
+      for (int i = 0; i < count; i++) begin
+        do key = find_key(KIND_SOURCE, -1, -1, 32'h0A000000, 32'h00FFFFFF);
+        while (slice_of(KIND_SOURCE, key) == slice);
+        sources.push_back(key);
+        groups.push_back(group_key(~(8'h1 << slice), ~(8'h1 << slice), 24, 32'hE0000000,
+                                   32'h0FFFFFFF, 1'b0, 1'b0));
+      end
+    endfunction
+
     // CHAINS
     // Lookup A walks its source probe in the chosen slice, and lookup B walks its
     // (*,G) /32 probe there. Every other probe of A and B has a slice to itself, so the
