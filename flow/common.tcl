@@ -66,9 +66,20 @@ proc filler_cells {} {
 }
 
 # WIRES
+# Extraction takes each via's resistance from the database, where the
+# technology LEF leaves it at zero. The platform's figures for the placement
+# estimates (kilohms a cut) go there too, so that extracted clock and data
+# delays include the vias as sign-off's do.
 proc set_wire_values {} {
   global platform
   source $platform/setRC.tcl
+  set file [open $platform/setRC.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $file
 }
 
 # CONSTRAINTS

@@ -17,7 +17,9 @@ check_placement
 global_route -congestion_report_file $build/route/congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M1 -top_routing_layer M6
+# M1 is left to the cells, since the router's M1 patches on pins can break
+# the deck's contact width rule (V0.M1.AUX.3).
+detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
 filler_placement [filler_cells]
 global_connect
 

@@ -21,3 +21,20 @@ write_timing_model -library_name ${block}_$corner $build/views/${block}_$corner.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$block.lef
 }
+
+# CLOCK INSERTION
+# The earliest and latest clock arrival at the flip-flops, with the SRAMs
+# left out, for the top's clock balance. The view's latest clock tree path
+# ends at an SRAM clock pin, about 17 ps after the last flip-flop at SS.
+set arrivals {}
+foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+  if {[get_property [$pin instance] is_macro]} continue
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk edge reaches [get_full_name $pin]"
+  }
+  lappend arrivals [expr {($early + $late) / 2}]
+}
+set file [open $build/views/${block}_$corner.insertion w]
+puts $file [format "%.2f %.2f %d" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+close $file

@@ -7,6 +7,6 @@ repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $build/route/drc_eco.rpt -bottom_routing_layer M1 -top_routing_layer M6
+detailed_route -output_drc $build/route/drc_eco.rpt -bottom_routing_layer M2 -top_routing_layer M6
 filler_placement [filler_cells]
 global_connect

@@ -5,10 +5,17 @@
 remove_fillers
 global_route -start_incremental
 source $flow_dir/$block/clock_trim.tcl
+
+# The scan enable is held by case analysis, which repair leaves alone, and
+# its routed net broke the slew limit at 97 clock-gate test pins. It is
+# freed for one design repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $build/route/drc_eco.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $build/route/drc_eco.rpt -bottom_routing_layer M2 -top_routing_layer M7
 filler_placement [filler_cells]
 global_connect

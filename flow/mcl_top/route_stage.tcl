@@ -28,7 +28,9 @@ stage_report route global {
 
 # DETAILED ROUTE
 # The top's signals stay on M7 and below. M8 and M9 carry the supply alone.
-detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+# M1 is left to the cells: the router's M1 patches on pins broke the deck's
+# contact width rule (V0.M1.AUX.3) at the top.
+detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 filler_placement [filler_cells]
 global_connect
 

@@ -1,9 +1,8 @@
 # CLOCK BALANCE
 # The slices' registers are reached through their clock pins and the tree
-# inside each slice, whose earliest and latest paths the slice's Liberty view
-# gives against the pin's slew. The middle of the two, added to the pin's
-# arrival, is taken as that slice's own arrival. The top's registers are
-# balanced against the mean of the eight.
+# inside each slice. The middle of its earliest and latest flip-flop, added
+# to the pin's arrival, is taken as that slice's own arrival. The top's
+# registers are balanced against the mean of the eight.
 
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -34,17 +33,24 @@ proc interpolate {table value} {
   expr {$y0 + ($y1 - $y0) * ($value - $x0) / ($x1 - $x0)}
 }
 
-# Middle of the earliest and latest clock tree path behind the slice's pin.
+# Middle of the earliest and latest flip-flop behind the slice's pin: the
+# view's earliest clock tree path at the pin's slew, plus half the spread of
+# the flip-flops that the slice's views stage measured. The view's latest
+# path ends at an SRAM clock pin, which the balance leaves out.
 proc slice_insertion {corner slew} {
   global slice_views slice_master insertion_tables
+  set corner [string toupper $corner]
   if {![info exists insertion_tables($corner)]} {
-    set file [open $slice_views/${slice_master}_[string toupper $corner].lib]
+    set file [open $slice_views/${slice_master}_$corner.lib]
     set text [read $file]
     close $file
-    set insertion_tables($corner) [list [liberty_table $text min_clock_tree_path] [liberty_table $text max_clock_tree_path]]
+    set file [open $slice_views/${slice_master}_$corner.insertion]
+    lassign [read $file] first last
+    close $file
+    set insertion_tables($corner) [list [liberty_table $text min_clock_tree_path] [expr {($last - $first) / 2}]]
   }
-  lassign $insertion_tables($corner) early late
-  expr {([interpolate $early $slew] + [interpolate $late $slew]) / 2}
+  lassign $insertion_tables($corner) early half_spread
+  expr {[interpolate $early $slew] + $half_spread}
 }
 
 proc slice_clock_pins {} {

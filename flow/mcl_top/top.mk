@@ -7,7 +7,8 @@
 SLICE_VIEWS ?= $(BUILD)/mcl_slice/views
 SLICE_CHAINS ?= $(BUILD)/mcl_slice/place/scan_chains.tsv
 
-mcl_top_VIEWS = $(SLICE_VIEWS)/mcl_slice.lef $(SLICE_VIEWS)/mcl_slice_SS.lib $(SLICE_VIEWS)/mcl_slice_FF.lib
+mcl_top_VIEWS = $(SLICE_VIEWS)/mcl_slice.lef $(SLICE_VIEWS)/mcl_slice_SS.lib $(SLICE_VIEWS)/mcl_slice_FF.lib \
+  $(SLICE_VIEWS)/mcl_slice_SS.insertion $(SLICE_VIEWS)/mcl_slice_FF.insertion
 mcl_top_BASE = $(FLOW_BASE) flow/mcl_top/setup.tcl flow/mcl_top/checks.tcl
 mcl_top_floorplan_inputs = $(BUILD)/mcl_top/synth/mcl_top.v $(SDC_FILES) $(mcl_top_BASE) $(mcl_top_VIEWS) \
   flow/mcl_top/floorplan_stage.tcl flow/mcl_top/floorplan.tcl flow/mcl_top/pdn.tcl scripts/scan_swap.tcl
