@@ -311,7 +311,7 @@ signoff-cases:
 # CONTINUOUS INTEGRATION
 # Sign-off of the bench at both levels with its mutants and coverage (the
 # top's mutants take most of the time: about 20 minutes at -j 4, the
-# slice's 4), the slice's flow through placement with its equivalence and
+# slice's 4 minutes), the slice's flow through placement with its equivalence and
 # scan checks, the early sign-off of both levels, the floorplan check and
 # the bad inputs of the own checks. Every step runs, and the last line
 # counts them.
@@ -319,8 +319,9 @@ SIGNOFF ?= signoff
 CI := $(BUILD)/ci
 CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
-CI_STEPS := function-mcl_top function-mcl_slice ci-slice early-mcl_slice early-mcl_top floorplan-mcl_slice floorplan-case check-cases
-.PHONY: ci $(filter-out ci-slice check-cases,$(CI_STEPS))
+CI_STEPS := function-mcl_slice ci-slice early-mcl_slice early-mcl_top floorplan-mcl_slice floorplan-case check-cases
+CI_BACKGROUND := function-mcl_top
+.PHONY: ci $(CI_BACKGROUND) $(filter-out ci-slice check-cases,$(CI_STEPS))
 
 $(foreach block,$(BLOCKS),$(eval function-$(block): ; $$(SIGNOFF) run signoff/$(block).toml --only lock,design,bench,mutants,coverage -j 8 --out $$(CI)/function-$(block)))
 
@@ -340,12 +341,18 @@ floorplan-case:
 	  --settings tests/cases/floorplan/bad_settings.tcl --chains tests/cases/floorplan/bad_chains.tsv --lef $(CELL_LEFS); \
 	then echo "the bad slice passed the floorplan check"; exit 1; else echo "the bad slice failed the floorplan check, as it must"; fi
 
+# The top's mutants take most of the time, so that step runs beside the
+# others, with its output shown when they are done.
 ci:
 	@mkdir -p $(CI); passed=0; failed=0; \
+	$(MAKE) --no-print-directory $(CI_BACKGROUND) > $(CI)/$(CI_BACKGROUND).log 2>&1 & background=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
+	echo "== $(CI_BACKGROUND)"; \
+	if wait $$background; then passed=$$((passed + 1)); else failed=$$((failed + 1)); status=FAILED; fi; \
+	cat $(CI)/$(CI_BACKGROUND).log; [ -z "$$status" ] || echo "== $(CI_BACKGROUND) FAILED"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # SIGN-OFF
