@@ -207,17 +207,22 @@ module mcl_slice_table (
   assign response_data = (operation == OP_READ) ? read_data[16 * response_beat +: 16] : 16'h0000;
 
   // CHECKS
-  // Gate-level runs start every register from random values, so the
-  // checks wait until the reset has been seen.
+  // Gate-level runs start every register from random values, and the
+  // reset registers ahead of this unit pass a few of them on before the
+  // real reset arrives, so the checks wait until the reset has been low
+  // for 8 cycles in a row.
+  logic [3:0] reset_cycles;
   logic reset_seen;
 
   initial begin
-    reset_seen = 1'b0;
+    reset_cycles = 4'd0;
   end
 
+  assign reset_seen = reset_cycles == 4'd8;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
+    if (!reset_seen) begin
+      reset_cycles <= reset_n ? 4'd0 : reset_cycles + 4'd1;
     end
   end
 
