@@ -8,9 +8,10 @@ source $flow_dir/$block/clock_trim.tcl
 
 # The scan enable is held by case analysis, which repair leaves alone, and
 # its routed net broke the slew limit at 97 clock-gate test pins. It is
-# freed for one design repair.
+# freed for one design repair. Sign-off's parasitics read its slews up to
+# 1% above the flow's, so repair keeps a 10% margin.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
