@@ -7,6 +7,9 @@
 SLICE_VIEWS ?= $(BUILD)/mcl_slice/views
 SLICE_CHAINS ?= $(BUILD)/mcl_slice/place/scan_chains.tsv
 
+# The slice's own run is built first unless other views are named.
+SLICE_BUILT = $(if $(filter $(BUILD)/mcl_slice/views,$(SLICE_VIEWS)),$(BUILD)/mcl_slice/views/done)
+
 mcl_top_VIEWS = $(SLICE_VIEWS)/mcl_slice.lef $(SLICE_VIEWS)/mcl_slice_SS.lib $(SLICE_VIEWS)/mcl_slice_FF.lib \
   $(SLICE_VIEWS)/mcl_slice_SS.insertion $(SLICE_VIEWS)/mcl_slice_FF.insertion
 mcl_top_BASE = $(FLOW_BASE) flow/mcl_top/setup.tcl flow/mcl_top/checks.tcl
@@ -16,7 +19,7 @@ mcl_top_place_inputs = $(BUILD)/mcl_top/floorplan/mcl_top.odb $(SDC_FILES) $(mcl
   $(SLICE_CHAINS) flow/mcl_top/place_stage.tcl flow/mcl_top/paths.tcl scripts/top_scan_stitch.tcl
 
 # STAGE INPUTS
-$(BUILD)/mcl_top/floorplan/inputs.sha: $(BUILD)/%/floorplan/inputs.sha: $(BUILD)/%/synth/done FORCE
+$(BUILD)/mcl_top/floorplan/inputs.sha: $(BUILD)/%/floorplan/inputs.sha: $(BUILD)/%/synth/done $(SLICE_BUILT) FORCE
 	$(call sums,$@,$(mcl_top_floorplan_inputs))
 $(BUILD)/mcl_top/place/inputs.sha: $(BUILD)/%/place/inputs.sha: $(BUILD)/%/floorplan/done FORCE
 	$(call sums,$@,$(mcl_top_place_inputs))
