@@ -362,7 +362,7 @@ ci:
 # last line counts them.
 SIGNOFF_STEPS := signoff-mcl_slice signoff-mcl_top equiv-slice scan-slice scan-top xcheck \
   flat-timing flat-skew design-targets flat-ir signoff-cases
-.PHONY: signoff signoff-mcl_slice signoff-mcl_top maps
+.PHONY: signoff signoff-mcl_slice signoff-mcl_top maps pictures
 
 signoff-mcl_slice: views
 	$(SIGNOFF) run signoff/mcl_slice.toml -j $(THREADS) --out $(BUILD)/signoff/mcl_slice
@@ -398,3 +398,11 @@ maps:
 	@mkdir -p $(BUILD)/maps
 	$(call draw_maps,mcl_slice)
 	$(call draw_maps,mcl_top)
+
+# The committed pictures in runs/pictures: each level's final layout with its
+# colours reduced, and the maps as drawn.
+pictures: maps
+	@for block in $(BLOCKS); do \
+	  python3 scripts/reduce_png.py $(BUILD)/$$block/final/$$block.png runs/pictures/$$block-final.png || exit 1; \
+	  for map in ir_vdd ir_vss power; do cp $(BUILD)/maps/$${block}_$$map.png runs/pictures/$$block-$$map.png; done; \
+	done
