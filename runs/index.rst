@@ -5,7 +5,13 @@ Each row is a run that decided something. Slack is in ps at SS with 5% OCV
 and 27 ps setup uncertainty; hold is at FF after routing and with ideal
 clocks before it. Figures that involve the SRAMs rest on their typical-only
 view and are estimates. The pictures in ``pictures/`` are reduced copies of
-the flow's own pictures of the placed top and the final slice.
+the flow's own pictures of both final levels (``make pictures``), and the
+IR and power maps of the virus run that ``make maps`` draws from the
+sign-off runs.
+
+Records of runs 10 to 14 stand in files of their own: runs 10 to 12 in
+``top-clock.rst``, run 13 in ``first-signoff.rst`` and run 14 in
+``second-signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +106,57 @@ the flow's own pictures of the placed top and the final slice.
      -
      - 58,372
      - 110,640 core
+
+   * - 10 top placement, WINDOW 48
+     - top
+     - place
+     - +34.2
+     - 0
+     - -2.5
+     -
+     -
+     - 94,380 synthesized
+     - 156,784 die (L)
+   * - 11 top clock tree and routing, WINDOW 48
+     - top
+     - route
+     - +29.5
+     - 0
+     - +2.0
+     - 0
+     - 0
+     -
+     -
+   * - 12 top clock trim on extracted wires
+     - top
+     - final
+     - +36.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 134,014 with taps
+     - 80,432 (cells and slices)
+   * - 13 first whole sign-off runs
+     - both
+     - sign-off
+     - +43.6 (top)
+     - 0
+     - +6.6 (top)
+     -
+     - 1 (top, sampled)
+     -
+     -
+   * - 14 vias in extraction, M1 left to cells
+     - both
+     - sign-off
+     - +29.1
+     - 0
+     - +8.4
+     - 0
+     - 0 (638 sampled windows)
+     - 132,831 with taps
+     - 156,784 die (L)
 
 Run records
 -----------
