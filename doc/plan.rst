@@ -285,8 +285,8 @@ Sizes and outlines
 
 The plan's cell estimates (24,000 a slice, 18,000 at the top) are not what the
 function needs, so every outline follows the first synthesis. With
-``WINDOW`` at 48 the design comes to about 207,000 placed cells without taps
-and fill (229,000 with taps), against the 210,000 of the mission.
+``WINDOW`` at 48 the design comes to about 206,000 placed cells without taps
+and fill (228,000 with taps), against the 210,000 of the mission.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ and fill (229,000 with taps), against the 210,000 of the mission.
      - 94,380
      - 14,401
      - 12,972
-     - 134,014 routed, with 11,983 taps and without the slices
+     - 132,831 routed, with 11,983 taps and without the slices
 
 The slice's core follows from its cells (counted as their scan twins) plus
 12% for the tree, repair, port buffers and taps, and its SRAMs, at 53%:
@@ -343,6 +343,24 @@ eight slice clock pins, 40 ps inside a slice, and 30 ps between the top's
 registers and the slices' common arrival plus their insertion delay. A trunk
 tapped at each slice would spread the slice pins by 105 to 175 ps over an arm,
 so each arm has a delay-matched tree to its four slice clock pins.
+
+The tree stage builds the trunks as placed buffers: a root at the clock
+port, a split halfway along the path between the arms' middles, a head and
+a middle buffer on each arm's trunk line, a branch for each pair of slices
+and a leaf beside each slice clock pin. The top's own registers get the
+stock tree, fed from the port through a short delay line that brings them
+to the slices' arrival. A slice's own arrival is its clock pin's arrival plus
+the middle of its earliest and latest flip-flop, which the slice's views
+stage measures. Placement estimates put the routed trunks tens of ps off, so
+after routing the leaves, branches, heads, middles and delay stages are
+sized again on extracted wires, one at a time, for the smallest worst figure
+over SS and FF.
+
+The trunks are mostly wire, whose delay changes little between corners,
+while the registers' tree is mostly cells, whose delay at SS is about 1.9
+times that at FF. The registers' offset from the slices therefore differs
+by about 33 ps between the corners, and with the registers' own spread
+(42 ps at SS, 24 ps at FF) no sizing holds both corners within 30 ps.
 
 The static drop limit is 3% per rail at 1.25 times the power-virus power.
 Drop scales with current, so the limit at the simulated power is 3% / 1.25 =
