@@ -284,12 +284,16 @@ flat-skew-case:
 	$(if $(flat_missing),,$(call flat_check,flat-skew,$(OWNCHECK)/$@,SS:func:constraints/mcl_top.func.sdc:$(OWNCHECK)/cases/heavy_clock_SS.spef,skew))
 
 design-targets-case:
-	python3 scripts/check_targets.py --name design-targets --slice-def tests/cases/targets/bad_slice.def \
-	  --top-def tests/cases/targets/bad_top.def --lef $(TECH_LEF) $(CELL_LEFS) tests/cases/targets/bad_slice.lef \
+	python3 scripts/check_targets.py --name design-targets --slice-def tests/cases/targets/bad_slice_layout.txt \
+	  --top-def tests/cases/targets/bad_top_layout.txt --lef $(TECH_LEF) $(CELL_LEFS) tests/cases/targets/bad_slice.lef \
 	  --power tests/cases/targets/bad_power.tsv
 
+# The hand-written solver reports are copied under the names that sign-off
+# gives its own, ir/NET.log.
 flat-ir-case:
-	python3 scripts/flat_ir.py --name flat-ir --top tests/cases/flat_ir/top --slice tests/cases/flat_ir/slice
+	@rm -rf $(OWNCHECK)/$@ && mkdir -p $(OWNCHECK)/$@ && cp -r tests/cases/flat_ir/top tests/cases/flat_ir/slice $(OWNCHECK)/$@/
+	@for report in $(OWNCHECK)/$@/*/ir/*.report.txt; do mv $$report $${report%.report.txt}.log; done
+	python3 scripts/flat_ir.py --name flat-ir --top $(OWNCHECK)/$@/top --slice $(OWNCHECK)/$@/slice
 
 # CI runs the cases that need no sign-off run; make signoff runs the two
 # flat ones after the levels' runs.
