@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000                       # twice the 24,000-cell estimate: a ceiling, not the plan
+cells = 24000                       # twice the 12,000 placed cells of the slice at WINDOW 48: a ceiling, not the plan
 
 [[timing.clock]]
 name = "clk"
@@ -24,3 +24,7 @@ ir_drop_pct = 0.5                   # slice share of 2.4% at 1.0x power-virus po
 [power]
 corner = "SS"
 workload = "test=virus"
+
+[[goal]]
+figure = "die_area_um2"              # outline at RTL freeze: 88.398 x 89.640 um, 53% utilization
+max = 7925

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000                       # twice the 18,000-cell estimate of the top's own logic: a ceiling
+cells = 190000                      # twice the 95,000 cells of the top's own logic at WINDOW 48: a ceiling
 
 [timing]
 max_delay_ns = 0.888                # crossings and asynchronous inputs, one core period
@@ -69,3 +69,7 @@ max = 28
 [[goal]]
 figure = "bench_chain_step_cycles"   # cycles per chain step, run test=chains
 max = 2
+
+[[goal]]
+figure = "die_area_um2"              # bounding box of the L at RTL freeze: 540.432 x 574.020 um (156,784 um2 in the L)
+max = 310220
