@@ -158,14 +158,46 @@ foreach arm {west south} {
 # BALANCE
 # The slices' own arrival lies later than the registers' tree by more than
 # a trunk can be made faster, so a delay line goes between the clock port and
-# the stock root. Its stages hop between two points in the corner and the
-# last one stands at the stock root. The wire of the hops is as slow at both
-# corners, so it brings the line's fast-corner delay closer to that of the
-# trunks' long wires. The stage count and hop that bring every register
-# closest to the slices' arrival at the worse corner are kept.
+# the stock root. The trunks carry about 100 ps of wire delay, which is the
+# same at SS and FF, while the registers' tree is almost all cells, whose
+# delay at SS is about twice that at FF. The line therefore holds a wire loop
+# as well as its cells: a strong buffer at the root drives a long wire to a
+# far point in the corner, and a second one drives it back to the stock root,
+# so that the loop's delay, like the trunks', is mostly wire. The cell stages
+# and the loop length that bring every register closest to the slices'
+# arrival at the worse corner are kept.
 set corner_box [list [box_um [$design getCoreArea] xMin] [box_um [$design getCoreArea] yMin] $south_edge $west_bottom]
-proc delay_line {stages hop} {
-  global design dbu port_net root_input root_point corner_box delay_cells delay_nets
+proc delay_cell {master name point input} {
+  global design dbu delay_cells delay_nets
+  set inst [odb::dbInst_create $design [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $design ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round([lindex $point 0] * $dbu)}] [expr {round([lindex $point 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend delay_cells $inst
+  lappend delay_nets $net
+  return $net
+}
+
+# Far point of a loop: half its length out from the root toward the
+# corner's far corner, first along y and then along x.
+proc loop_point {length} {
+  global root_point corner_box
+  lassign $root_point x0 y0
+  lassign $corner_box left bottom right top
+  set far_x [expr {$x0 - $left > $right - $x0 ? $left + 5 : $right - 5}]
+  set far_y [expr {$y0 - $bottom > $top - $y0 ? $bottom + 5 : $top - 5}]
+  set reach [expr {$length / 2.0}]
+  set step_y [expr {min($reach, abs($far_y - $y0))}]
+  set step_x [expr {min($reach - $step_y, abs($far_x - $x0))}]
+  list [expr {$x0 + ($far_x > $x0 ? $step_x : -$step_x)}] [expr {$y0 + ($far_y > $y0 ? $step_y : -$step_y)}]
+}
+
+proc delay_line {stages loop} {
+  global design port_net root_input root_point delay_cells delay_nets
+  $root_input connect $port_net
   foreach inst $delay_cells {
     odb::dbInst_destroy $inst
   }
@@ -174,25 +206,14 @@ proc delay_line {stages hop} {
   }
   set delay_cells {}
   set delay_nets {}
-  $root_input connect $port_net
 
-  lassign $root_point x0 y0
-  lassign $corner_box left bottom right top
-  set x1 [expr {$x0 + $hop / 2 < $right - 5 ? $x0 + $hop / 2 : $x0 - $hop / 2}]
-  set y1 [expr {$y0 + $hop / 2 < $top - 5 ? $y0 + $hop / 2 : $y0 - $hop / 2}]
   set net $port_net
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set point [expr {($stages - 1 - $stage) % 2 ? [list $x1 $y1] : [list $x0 $y0]}]
-    set inst [odb::dbInst_create $design [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clock_delay$stage]
-    set next [odb::dbNet_create $design clock_delay${stage}_net]
-    $next setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $next
-    $inst setLocation [expr {round([lindex $point 0] * $dbu)}] [expr {round([lindex $point 1] * $dbu)}]
-    $inst setPlacementStatus PLACED
-    lappend delay_cells $inst
-    lappend delay_nets $next
-    set net $next
+    set net [delay_cell BUFx4_ASAP7_75t_R clock_delay$stage $root_point $net]
+  }
+  if {$loop > 0} {
+    set net [delay_cell BUFx24_ASAP7_75t_R clock_delay_out $root_point $net]
+    set net [delay_cell BUFx24_ASAP7_75t_R clock_delay_back [loop_point $loop] $net]
   }
   $root_input connect $net
 }
@@ -206,21 +227,20 @@ set delay_cells {}
 set delay_nets {}
 set best {}
 foreach stages {0 1 2 3 4 5 6} {
-  foreach hop {0 15 30 45 60 75 90} {
-    if {$stages < 2 && $hop > 0} continue
-    delay_line $stages $hop
+  foreach loop {0 100 150 200 250 300 350 400} {
+    delay_line $stages $loop
     lassign [balance_figures] slow fast
     set score [expr {max([dict get $slow worst], [dict get $fast worst])}]
-    puts [format "Delay line of %d stages, %2.0f um hops: register offset %+.1f ps at ss, %+.1f ps at ff, worst %.1f ps" \
-      $stages $hop [dict get $slow offset] [dict get $fast offset] $score]
+    puts [format "Delay line of %d stages, %3.0f um loop: register offset %+.1f ps at ss, %+.1f ps at ff, worst %.1f ps" \
+      $stages $loop [dict get $slow offset] [dict get $fast offset] $score]
     if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $stages $hop]
+      set best [list $score $stages $loop]
     }
   }
 }
-lassign $best score stages hop
-delay_line $stages $hop
-puts [format "Delay line: %d stages with %.0f um hops, worst register %.1f ps from the slices" $stages $hop $score]
+lassign $best score stages loop
+delay_line $stages $loop
+puts [format "Delay line: %d stages and a %.0f um loop, worst register %.1f ps from the slices" $stages $loop $score]
 
 # The trunks and the delay line are kept out of the repairs.
 foreach inst [concat $trunk_cells $delay_cells] {

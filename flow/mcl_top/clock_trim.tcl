@@ -10,6 +10,7 @@ set trim_sizes {
   leaf   {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
   branch {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
   delay  {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  loop   {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 }
 set trim_step 5
 
@@ -32,6 +33,8 @@ proc trim_cells {} {
       lappend cells [list $inst leaf]
     } elseif {[regexp {^clock_(west|south)_(branch\d|middle|head)$} $name]} {
       lappend cells [list $inst branch]
+    } elseif {[regexp {^clock_delay_(out|back)$} $name]} {
+      lappend cells [list $inst loop]
     } elseif {[string match clock_delay* $name]} {
       lappend cells [list $inst delay]
     }
