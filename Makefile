@@ -140,16 +140,17 @@ CELL_GDS = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_22
 FINAL_SCRIPTS = flow/final_checks.tcl flow/final_picture.tcl scripts/stream_gds.py
 final_inputs = $(BUILD)/$*/route/$*.odb $(SDC_FILES) $(FLOW_BASE) flow/final.tcl flow/$*/setup.tcl $(FINAL_SCRIPTS)
 
-# Arguments: block, LEFs and GDS files of its blocks.
+# Arguments: block, LEFs and GDS files of its blocks, stage (final unless
+# given).
 define stream_gds
 	@echo "GDS of $(1)"
-	@$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(BUILD)/$(1)/final/$(1).def --top $(1) \
+	@$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(BUILD)/$(1)/$(or $(4),final)/$(1).def --top $(1) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(FINAL_LEFS) $(2) --cells $(CELL_GDS) $(if $(3),--blocks $(3)) \
-	  --allow-empty '^fakeram_' --out $(BUILD)/$(1)/final/$(1).gds > $(BUILD)/$(1)/final/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
-	@tail -1 $(BUILD)/$(1)/final/gds.log
-	@BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SLICE_VIEWS=$(SLICE_VIEWS) $(VIEWER_RUN) flow/final_picture.tcl \
-	  > $(BUILD)/$(1)/final/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/final/picture.log; exit 1; }
+	  --allow-empty '^fakeram_' --out $(BUILD)/$(1)/$(or $(4),final)/$(1).gds > $(BUILD)/$(1)/$(or $(4),final)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/$(or $(4),final)/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/$(or $(4),final)/gds.log
+	@BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(or $(4),final) SLICE_VIEWS=$(SLICE_VIEWS) $(VIEWER_RUN) flow/final_picture.tcl \
+	  > $(BUILD)/$(1)/$(or $(4),final)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/$(or $(4),final)/picture.log; exit 1; }
 endef
 
 $(BUILD)/%/final/inputs.sha: $(BUILD)/%/route/done FORCE
@@ -163,12 +164,56 @@ $(BUILD)/%/final/done: $(BUILD)/%/final/inputs.sha
 	@touch $@
 
 $(foreach block,$(BLOCKS),$(eval $(block)-final: $(BUILD)/$(block)/final/done))
-.PHONY: views $(foreach block,$(BLOCKS),$(block)-final)
+.PHONY: views $(foreach block,$(BLOCKS),$(block)-final $(block)-eco)
 
-views: mcl_slice-views mcl_slice-final mcl_top-views mcl_top-final
-	@for block in $(BLOCKS); do ls $(BUILD)/$$block/views/*.lef $(BUILD)/$$block/views/*.lib \
-	  $(BUILD)/$$block/final/$$block.gds $(BUILD)/$$block/final/$$block.v $(BUILD)/$$block/final/$$block.spef \
-	  $(BUILD)/$$block/final/$$block.sdc; done
+# IR ECO
+# A scripted stage on each level's final database (flow/BLOCK/ir_eco.tcl),
+# which the frozen flow above rebuilds unchanged. The slice's ECO gets its
+# own timing views, and the top's ECO is streamed with the slice's ECO
+# layout. The ECO databases give the hand-off views.
+eco_inputs = $(BUILD)/$*/final/$*.odb $(SDC_FILES) $(FLOW_BASE) flow/eco.tcl flow/$*/setup.tcl flow/$*/ir_eco.tcl \
+  $(FINAL_SCRIPTS)
+eco_views_inputs = $(BUILD)/$*/eco/$*.odb $(SDC_FILES) $(FLOW_BASE) flow/views.tcl flow/$*/setup.tcl
+
+$(BUILD)/mcl_slice/eco/inputs.sha: $(BUILD)/%/eco/inputs.sha: $(BUILD)/%/final/done FORCE
+	$(call sums,$@,$(eco_inputs))
+$(BUILD)/mcl_slice/eco_views/inputs.sha: $(BUILD)/%/eco_views/inputs.sha: $(BUILD)/%/eco/done FORCE
+	$(call sums,$@,$(eco_views_inputs))
+
+$(BUILD)/mcl_slice/eco/done: $(BUILD)/%/eco/done: $(BUILD)/%/eco/inputs.sha
+	@echo "IR ECO of $*"
+	@BLOCK=$* BUILD_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth/$*.v SDC=constraints/$*.func.sdc \
+	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	@grep -E "^IR ECO|moved from" $(@D)/eco.log
+	$(call stream_gds,$*,,,eco)
+	@head -2 $(@D)/timing.rpt
+	@touch $@
+
+$(BUILD)/mcl_slice/eco_views/done: $(BUILD)/%/eco_views/done: $(BUILD)/%/eco_views/inputs.sha
+	@echo "ECO views of $*"
+	@for corner in SS TT FF; do \
+	  CORNER=$$corner VIEWS_FROM=eco VIEWS_DIR=eco_views BLOCK=$* BUILD_DIR=$(BUILD)/$* SDC=constraints/$*.func.sdc \
+	    $(PNR_RUN) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+mcl_slice-eco: $(BUILD)/mcl_slice/eco_views/done
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC of
+# both levels, from the ECO databases, gathered in build/handoff. The
+# platform has one set of extraction rules, so one SPEF serves every corner.
+HANDOFF := $(BUILD)/handoff
+views: mcl_slice-eco mcl_top-eco
+	@mkdir -p $(HANDOFF)
+	@for block in $(BLOCKS); do \
+	  views=$(BUILD)/$$block/eco_views; eco=$(BUILD)/$$block/eco; \
+	  cp $$eco/$$block.gds $$eco/$$block.v $$eco/$$block.spef $$views/$$block.lef $(HANDOFF)/ || exit 1; \
+	  for corner in SS TT FF; do cp $$views/$${block}_$$corner.lib $(HANDOFF)/ || exit 1; done; \
+	  for mode in func shift; do cp constraints/$$block.$$mode.sdc $(HANDOFF)/ || exit 1; done; \
+	done
+	@ls $(HANDOFF)
 
 # TOP LEVEL
 include flow/mcl_top/top.mk
@@ -215,8 +260,8 @@ ci-slice: equiv-slice scan-slice
 # power/instances.tsv and ir/. Timing runs one session for each corner and
 # mode, skew one for each corner in func, since shift uses the same tree.
 OWNCHECK := $(BUILD)/owncheck
-SIGNOFF_SLICE ?= $(BUILD)/signoff/mcl_slice
-SIGNOFF_TOP ?= $(BUILD)/signoff/mcl_top
+SIGNOFF_SLICE ?= $(BUILD)/signoff/mcl_slice_eco
+SIGNOFF_TOP ?= $(BUILD)/signoff/mcl_top_eco
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 flat_sessions = $(foreach mode,$(1),$(foreach corner,SS FF,$(corner):$(mode):constraints/mcl_top.$(mode).sdc:$(SIGNOFF_SLICE)/parasitics/$(corner).spef))
 .PHONY: flat-timing flat-skew design-targets flat-ir flat-timing-case flat-skew-case design-targets-case flat-ir-case
@@ -247,7 +292,7 @@ flat-skew:
 
 design-targets:
 	python3 scripts/check_targets.py --name $@ --slice-def $(SIGNOFF_SLICE)/layout/final.def \
-	  --top-def $(SIGNOFF_TOP)/layout/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_VIEWS)/mcl_slice.lef \
+	  --top-def $(SIGNOFF_TOP)/layout/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_ECO_VIEWS)/mcl_slice.lef \
 	  --power $(SIGNOFF_SLICE)/power/instances.tsv
 
 flat-ir:
@@ -360,19 +405,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # SIGN-OFF
-# Both levels from RTL to GDS and hand-off views, the sign-off command on
-# each level (the slice first, since the top's run reads the slice's
-# verdict), then the own checks on the layouts. Every step runs, and the
-# last line counts them.
-SIGNOFF_STEPS := signoff-mcl_slice signoff-mcl_top equiv-slice scan-slice scan-top xcheck \
-  flat-timing flat-skew design-targets flat-ir signoff-cases
-.PHONY: signoff signoff-mcl_slice signoff-mcl_top maps pictures
+# Both levels from RTL to GDS, the IR ECOs and the hand-off views, the
+# sign-off command on each level before and after its ECO (the slice first,
+# since the top's runs read the slice's verdicts), then the own checks on
+# the layouts after the ECO. Every step runs, and the last line counts them.
+SIGNOFF_STEPS := views signoff-mcl_slice signoff-mcl_slice_eco signoff-mcl_top signoff-mcl_top_eco \
+  equiv-slice scan-slice scan-top xcheck flat-timing flat-skew design-targets flat-ir signoff-cases
+SIGNOFF_RUNS := mcl_slice mcl_slice_eco mcl_top mcl_top_eco
+.PHONY: signoff maps pictures $(addprefix signoff-,$(SIGNOFF_RUNS))
 
-signoff-mcl_slice: views
-	$(SIGNOFF) run signoff/mcl_slice.toml -j $(THREADS) --out $(BUILD)/signoff/mcl_slice
-
-signoff-mcl_top: views
-	$(SIGNOFF) run signoff/mcl_top.toml -j $(THREADS) --out $(BUILD)/signoff/mcl_top
+signoff-mcl_slice: mcl_slice-final mcl_slice-views
+signoff-mcl_slice_eco: mcl_slice-eco
+signoff-mcl_top: mcl_top-final
+signoff-mcl_top_eco: mcl_top-eco
+$(addprefix signoff-,$(SIGNOFF_RUNS)):
+	$(SIGNOFF) run signoff/$(subst signoff-,,$@).toml -j $(THREADS) --out $(BUILD)/signoff/$(subst signoff-,,$@)
 
 signoff:
 	@passed=0; failed=0; \
@@ -391,22 +438,27 @@ map_bin_mcl_slice = --bin 1.5 --scale 3
 map_bin_mcl_top = --bin 4 --scale 2
 define draw_maps
 	python3 scripts/heat_map.py --def $(BUILD)/signoff/$(1)/layout/final.def --voltage $(BUILD)/signoff/$(1)/ir/VDD.voltage.csv \
-	  --supply $(SUPPLY_VOLTS) $(map_bin_$(1)) --out $(BUILD)/maps/$(1)_ir_vdd.png
+	  --supply $(SUPPLY_VOLTS) $(map_bin_$(2)) --out $(BUILD)/maps/$(1)_ir_vdd.png
 	python3 scripts/heat_map.py --def $(BUILD)/signoff/$(1)/layout/final.def --voltage $(BUILD)/signoff/$(1)/ir/VSS.voltage.csv \
-	  $(map_bin_$(1)) --out $(BUILD)/maps/$(1)_ir_vss.png
+	  $(map_bin_$(2)) --out $(BUILD)/maps/$(1)_ir_vss.png
 	python3 scripts/heat_map.py --def $(BUILD)/signoff/$(1)/layout/final.def --power $(BUILD)/signoff/$(1)/power/instances.tsv \
-	  --skip '^(fakeram|mcl_slice)' $(map_bin_$(1)) --out $(BUILD)/maps/$(1)_power.png
+	  --skip '^(fakeram|mcl_slice)' $(map_bin_$(2)) --out $(BUILD)/maps/$(1)_power.png
 endef
 
 maps:
 	@mkdir -p $(BUILD)/maps
-	$(call draw_maps,mcl_slice)
-	$(call draw_maps,mcl_top)
+	$(call draw_maps,mcl_slice,mcl_slice)
+	$(call draw_maps,mcl_slice_eco,mcl_slice)
+	$(call draw_maps,mcl_top,mcl_top)
+	$(call draw_maps,mcl_top_eco,mcl_top)
 
-# The committed pictures in runs/pictures: each level's final layout with its
+# The committed pictures in runs/pictures: each level's layout after the ECO with its
 # colours reduced, and the maps as drawn.
 pictures: maps
 	@for block in $(BLOCKS); do \
-	  python3 scripts/reduce_png.py $(BUILD)/$$block/final/$$block.png runs/pictures/$$block-final.png || exit 1; \
-	  for map in ir_vdd ir_vss power; do cp $(BUILD)/maps/$${block}_$$map.png runs/pictures/$$block-$$map.png; done; \
+	  python3 scripts/reduce_png.py $(BUILD)/$$block/eco/$$block.png runs/pictures/$$block-final.png || exit 1; \
+	  for map in ir_vdd ir_vss power; do \
+	    cp $(BUILD)/maps/$${block}_$$map.png runs/pictures/$$block-$$map.png; \
+	    cp $(BUILD)/maps/$${block}_eco_$$map.png runs/pictures/$$block-eco-$$map.png; \
+	  done; \
 	done

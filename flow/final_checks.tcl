@@ -20,9 +20,9 @@ proc check_layout {stage} {
 # FINAL REPORTS
 # Extracted timing at both corners, the clock's spread, wire by layer and
 # area.
-proc final_reports {} {
+proc final_reports {{stage final}} {
   global build
-  stage_report final timing {
+  stage_report $stage timing {
     foreach corner {ss ff} {
       puts [format "%s setup: worst %.1f, total %.1f; hold: worst %.1f, total %.1f" $corner \
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
@@ -35,8 +35,8 @@ proc final_reports {} {
     report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
     report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1
   }
-  stage_report final wire {report_wire_length -summary -detailed_route}
-  stage_report final area {
+  stage_report $stage wire {report_wire_length -summary -detailed_route}
+  stage_report $stage area {
     report_design_area
     report_cell_usage
   }

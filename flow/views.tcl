@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 # alone, since a view written with several loaded takes the slow corner's
 # clock-to-output into the fast one.
 set corner $::env(CORNER)
+set from [expr {[info exists ::env(VIEWS_FROM)] ? $::env(VIEWS_FROM) : "route"}]
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "views"}]
 read_libraries [list $corner]
-read_db $build/route/$block.odb
+read_db $build/$from/$block.odb
 set_cell_rules
 set_wire_values
 
@@ -16,10 +18,10 @@ set ::mcl_views 1
 read_constraints
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
-file mkdir $build/views
-write_timing_model -library_name ${block}_$corner $build/views/${block}_$corner.lib
+file mkdir $build/$views
+write_timing_model -library_name ${block}_$corner $build/$views/${block}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$block.lef
+  write_abstract_lef -bloat_occupied_layers $build/$views/$block.lef
 }
 
 # CLOCK INSERTION
@@ -35,6 +37,6 @@ foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
   }
   lappend arrivals [expr {($early + $late) / 2}]
 }
-set file [open $build/views/${block}_$corner.insertion w]
+set file [open $build/$views/${block}_$corner.insertion w]
 puts $file [format "%.2f %.2f %d" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
 close $file

@@ -98,3 +98,44 @@ $(BUILD)/mcl_top/views/done: $(BUILD)/%/views/done: $(BUILD)/%/views/inputs.sha
 	    || { tail -30 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	@touch $@
+
+# IR ECO
+# The top's ECO adds supply straps on its final database, reads the
+# floorplan's bump feed points, and is streamed and timed with the slice's
+# ECO layout and views.
+SLICE_ECO_VIEWS ?= $(BUILD)/mcl_slice/eco_views
+SLICE_ECO_GDS ?= $(BUILD)/mcl_slice/eco/mcl_slice.gds
+mcl_top_ECO_VIEWS = $(SLICE_ECO_VIEWS)/mcl_slice.lef $(SLICE_ECO_VIEWS)/mcl_slice_SS.lib $(SLICE_ECO_VIEWS)/mcl_slice_FF.lib
+mcl_top_eco_inputs = $(BUILD)/mcl_top/final/mcl_top.odb $(BUILD)/mcl_top/floorplan/supply_sources.tsv $(SDC_FILES) \
+  $(mcl_top_BASE) $(mcl_top_VIEWS) $(SLICE_ECO_GDS) flow/mcl_top/eco_stage.tcl flow/mcl_top/ir_eco.tcl flow/mcl_top/skew.tcl \
+  $(FINAL_SCRIPTS)
+mcl_top_eco_views_inputs = $(BUILD)/mcl_top/eco/mcl_top.odb $(SDC_FILES) $(mcl_top_BASE) $(mcl_top_ECO_VIEWS) \
+  flow/mcl_top/views_stage.tcl
+
+$(BUILD)/mcl_top/eco/inputs.sha: $(BUILD)/%/eco/inputs.sha: $(BUILD)/%/final/done $(BUILD)/mcl_slice/eco_views/done FORCE
+	$(call sums,$@,$(mcl_top_eco_inputs))
+$(BUILD)/mcl_top/eco_views/inputs.sha: $(BUILD)/%/eco_views/inputs.sha: $(BUILD)/%/eco/done FORCE
+	$(call sums,$@,$(mcl_top_eco_views_inputs))
+
+$(BUILD)/mcl_top/eco/done: $(BUILD)/%/eco/done: $(BUILD)/%/eco/inputs.sha
+	@echo "IR ECO of $*"
+	@mkdir -p $(@D)
+	@BLOCK=$* BUILD_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth/$*.v SDC=constraints/$*.func.sdc \
+	  SLICE_VIEWS=$(SLICE_VIEWS) SUPPLY_SOURCES=$(BUILD)/$*/floorplan/supply_sources.tsv \
+	  $(PNR_RUN) flow/mcl_top/eco_stage.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	@grep -E "^IR ECO|^Stripe at|^Clock buffers" $(@D)/eco.log
+	$(call stream_gds,$*,$(SLICE_ECO_VIEWS)/mcl_slice.lef,$(SLICE_ECO_GDS),eco)
+	@head -2 $(@D)/timing.rpt
+	@touch $@
+
+$(BUILD)/mcl_top/eco_views/done: $(BUILD)/%/eco_views/done: $(BUILD)/%/eco_views/inputs.sha
+	@echo "ECO views of $*"
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+	  CORNER=$$corner VIEWS_FROM=eco VIEWS_DIR=eco_views BLOCK=$* BUILD_DIR=$(BUILD)/$* SDC=constraints/$*.func.sdc \
+	    SLICE_VIEWS=$(SLICE_ECO_VIEWS) $(PNR_RUN) flow/mcl_top/views_stage.tcl > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+mcl_top-eco: $(BUILD)/mcl_top/eco_views/done
