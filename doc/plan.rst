@@ -351,19 +351,29 @@ The tree stage builds the trunks as placed buffers: a root at the clock
 port, a split halfway along the path between the arms' middles, a head and
 a middle buffer on each arm's trunk line, a branch for each pair of slices
 and a leaf beside each slice clock pin. The top's own registers get the
-stock tree, fed from the port through a short delay line that brings them
-to the slices' arrival. A slice's own arrival is its clock pin's arrival plus
+stock tree, fed from the port through a delay line that brings them to the
+slices' arrival. A slice's own arrival is its clock pin's arrival plus
 the middle of its earliest and latest flip-flop, which the slice's views
 stage measures. Placement estimates put the routed trunks tens of ps off, so
 after routing the leaves, branches, heads, middles and delay stages are
 sized again on extracted wires, one at a time, for the smallest worst figure
 over SS and FF.
 
-The trunks are mostly wire, whose delay changes little between corners,
-while the registers' tree is mostly cells, whose delay at SS is about 1.9
-times that at FF. The registers' offset from the slices therefore differs
-by about 33 ps between the corners, and with the registers' own spread
-(42 ps at SS, 24 ps at FF) no sizing holds both corners within 30 ps.
+Extracted at SS and FF, the path to a slice pin carries about 100 ps of wire
+delay, the same at both corners, and 330 ps of cells at SS against 170 ps
+at FF. The registers' path was almost all cells (620 ps at SS, 310 ps at
+FF), and so is the slice's own tree, so the slices' arrival scales by 1.75
+between the corners and the registers' by 1.9. Balanced at SS, the registers
+then came about 33 ps early at FF. Sizing cannot change that ratio, so the
+delay line holds a wire loop: a BUFx24 at the clock port drives a long wire
+to a far point of the corner and a second BUFx24 drives it back to the
+stock root. The tree stage chooses the number of cell stages and the loop's
+length (0 to 400 um) that bring every register closest to the slices'
+arrival at the worse corner, and chose no cell stages and a 300 um loop.
+Routed, the registers' offset from the slices is +3.0 ps at SS and -6.9 ps
+at FF, against +11.0 and -23.4 ps before, and the insertion delay of the
+registers fell from 677 to 641 ps at SS. What remains is the registers'
+own spread (47 ps at SS, 26 ps at FF).
 
 The static drop limit is 3% per rail at 1.25 times the power-virus power.
 Drop scales with current, so the limit at the simulated power is 3% / 1.25 =
@@ -373,3 +383,43 @@ plus that slice's worst drop, is checked against 2.4%. The SRAM Liberty
 charges about 3.0 mW a macro from its clock pin at 1.126 GHz, above the
 2.5 mW estimate, so the IR analysis takes the Liberty's figure with nothing
 added.
+
+IR ECO
+------
+
+The closed route met the slice's share (0.31%) but not the top's: VSS
+reached 13.5 mV (2.15%) at the north end of ``u_slice3``, against 12.0 mV.
+The bumps alternate the nets, so above the west arm's last bump row the
+nearest VSS bumps lie 50 um (x 76) and 100 um (x 26 and x 126) south of the
+slice's far edge, and the current of that area reaches them along single
+4 um M9 stripes. M9 has 0.40 ohm a square in the sign-off extraction, so
+such a stripe has 0.10 ohm/um. The sign-off run's segment currents give,
+north of each feed point, a current that falls from 2.1 mA to 0.1 mA along
+95 um on the stripe at x 26, from 2.2 to 0.4 mA along 47 um at x 76, and
+from 0.8 to 0.1 mA along 95 um at x 126. Summed over the length, those
+currents drop about 10.0, 5.2 and 4.0 mV on the stripes alone, the largest
+part of the 13.5 mV.
+
+The top's ECO adds three VSS stripes east of each of these stripes, from
+its northernmost feed point to the stripe's end, joined to it by M9 bars at
+the feed point and at the far end, and tied to every M8 VSS strap that they
+cross by the grid's own 4 x 1.6 um via array. Each stripe is 4 um wide, the
+widest that the rules allow on M9, with 2 um gaps. Four stripes in parallel
+carry the same current at a quarter of the resistance, so the stripe term
+falls to about 2.5, 1.3 and 1.0 mV, and the worst point should fall by
+5 to 7 mV. Three stripes fill 18 of the 40 um between a VSS stripe and the
+next column's VDD stripe, which keeps the wide-metal spacing to the VDD
+stripe. No clock buffer stands north of the last bump row, so none is moved
+at the top. The corner, where the crossbar drivers and the trunk meet, reads
+at most 6.4 mV on either rail and needs no change.
+
+In the slice, the worst drop (1.96 mV on VDD, 1.68 mV on VSS) lay in the
+short row beside the field array's inner top corner, where the row begins
+after the macro's halo and reaches the grid through 3.3 um of M2 rail to
+the first M5 strap pair. The field array's clock driver (a BUFx8 that
+switches the SRAM's clock pin in every cycle) stood there. The slice's ECO
+moves each SRAM's clock driver onto the nearest M5 strap pair outside the
+macro and its halo, with every other cell locked, and routes the drivers'
+nets again. The worst drop fell to 1.44 mV (0.23%), now at the SRAMs' own
+supply pins.
+

@@ -13,12 +13,12 @@ lib = { slow = "build/mcl_slice/eco_views/mcl_slice_SS.lib", typical = "build/mc
 report = "build/signoff/mcl_slice_eco/report.json"
 
 # The IR ECO adds VSS straps on M9 and vias from M8 to M9 at the north end of
-# the west arm. Cells, clock tree and every wire from M1 to M8 stay as the
+# the west arm. Cells, clock tree and every wire from M1 to M7 stay as the
 # closed route left them.
 [frozen]
 start = "build/mcl_top/final/mcl_top.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "V1", "V2", "V3", "V4", "V5", "V6", "V7"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6", "V7"]
 reason = "a metal-only ECO on the supply: new M9 stripes and bars and V8 via arrays on VSS"
 
 # The ECO's own targets: the drop within the top's share with room to spare,

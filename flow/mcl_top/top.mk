@@ -139,3 +139,13 @@ $(BUILD)/mcl_top/eco_views/done: $(BUILD)/%/eco_views/done: $(BUILD)/%/eco_views
 	@touch $@
 
 mcl_top-eco: $(BUILD)/mcl_top/eco_views/done
+
+# WORST PATHS
+# The top's worst setup paths at SS and hold paths at FF by group, with each
+# path's cell and wire delay, on the final database's extracted wires.
+.PHONY: top-paths
+top-paths: $(BUILD)/mcl_top/final/done
+	@STAGE=final BLOCK=mcl_top BUILD_DIR=$(BUILD)/mcl_top SDC=constraints/mcl_top.func.sdc SLICE_VIEWS=$(SLICE_VIEWS) \
+	  $(PNR_RUN) scripts/path_groups.tcl > $(BUILD)/mcl_top/final/paths.log 2>&1 \
+	  || { tail -20 $(BUILD)/mcl_top/final/paths.log; exit 1; }
+	@python3 scripts/path_groups.py $(BUILD)/mcl_top/final/paths.log | tee $(BUILD)/mcl_top/final/path_groups.txt
