@@ -201,9 +201,10 @@ $(BUILD)/mcl_slice/eco_views/done: $(BUILD)/%/eco_views/done: $(BUILD)/%/eco_vie
 mcl_slice-eco: $(BUILD)/mcl_slice/eco_views/done
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC of
-# both levels, from the ECO databases, gathered in build/handoff. The
-# platform has one set of extraction rules, so one SPEF serves every corner.
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC
+# (with the files that it sources) of both levels, from the ECO databases,
+# gathered in build/handoff. The platform has one set of extraction rules,
+# so one SPEF serves every corner.
 HANDOFF := $(BUILD)/handoff
 views: mcl_slice-eco mcl_top-eco
 	@mkdir -p $(HANDOFF)
@@ -211,7 +212,7 @@ views: mcl_slice-eco mcl_top-eco
 	  views=$(BUILD)/$$block/eco_views; eco=$(BUILD)/$$block/eco; \
 	  cp $$eco/$$block.gds $$eco/$$block.v $$eco/$$block.spef $$views/$$block.lef $(HANDOFF)/ || exit 1; \
 	  for corner in SS TT FF; do cp $$views/$${block}_$$corner.lib $(HANDOFF)/ || exit 1; done; \
-	  for mode in func shift; do cp constraints/$$block.$$mode.sdc $(HANDOFF)/ || exit 1; done; \
+	  cp constraints/$$block.*.sdc constraints/mcl_derates.sdc $(HANDOFF)/ || exit 1; \
 	done
 	@ls $(HANDOFF)
 
@@ -418,8 +419,11 @@ signoff-mcl_slice: mcl_slice-final mcl_slice-views
 signoff-mcl_slice_eco: mcl_slice-eco
 signoff-mcl_top: mcl_top-final
 signoff-mcl_top_eco: mcl_top-eco
+# SIGNOFF_RECORD=--record renews each run's figures in runs/signoff.csv,
+# which the record check holds later runs to.
+SIGNOFF_RECORD ?=
 $(addprefix signoff-,$(SIGNOFF_RUNS)):
-	$(SIGNOFF) run signoff/$(subst signoff-,,$@).toml -j $(THREADS) --out $(BUILD)/signoff/$(subst signoff-,,$@)
+	$(SIGNOFF) run signoff/$(subst signoff-,,$@).toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(subst signoff-,,$@)
 
 signoff:
 	@passed=0; failed=0; \

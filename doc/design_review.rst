@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each reading worked concrete
 cases through the plan and recomputed its budgets. A second reading of the
-plan later added five reset and ordering cases (R-1 to R-5). Every finding
+plan later added five reset and ordering cases (R-1 to R-5), and findings
+of the implementation that changed the plan follow as I-1 to I-4. Every finding
 below held for the plan as it then stood; the fix is now part of the
 specification, and the last column names the bench run or flow result that
 covers it.
@@ -186,3 +187,41 @@ covers it.
        aborted, and a clear-pending bit on ``reg_clk`` stays set until a
        clear completes.
      - ``core_reset`` run (reset during a clear)
+   * - I-1
+     - The plan's cell estimates and the ceilings derived from them (36,000
+       at the top) lie far below the function at ``WINDOW`` 48: 94,000 cells
+       at synthesis, and only 48 slots accept a lookup in every virus cycle.
+     - medium
+     - The planned sizes follow the first synthesis at ``WINDOW`` 48, the
+       cells ceilings are twice each level's figure (24,000 and 190,000),
+       and the outline at freeze is held as a die-area ceiling.
+     - sign-off size and goals checks at both levels
+   * - I-2
+     - The arm trunks carry about 100 ps of wire delay, the same at SS and
+       FF, while the top's registers are reached through cells alone. A
+       register tree balanced to the slices at SS comes 33 ps early at FF,
+       over the plan's 30 ps, and the result port misses hold in flat timing.
+     - high
+     - The registers' delay line holds a 300 um wire loop driven by BUFx24
+       buffers, so that its delay scales like the trunks'. The tree stage
+       chooses the loop's length and cell stages for both corners.
+     - route stage clock report (run 15); flat timing and skew in the
+       release run
+   * - I-3
+     - Above the west arm's last bump row the nearest VSS bumps stand 50 to
+       100 um from the slice pins, and single 4 um M9 stripes (0.10 ohm/um)
+       carry the area's current. VSS reached 2.15% at ``u_slice3`` against
+       the top's 1.9% share.
+     - high
+     - The top's IR ECO adds three 4 um VSS stripes beside each feeding
+       stripe from its last feed point to the north end, with bars and V8
+       via arrays to every M8 VSS strap.
+     - ECO sign-off of the top (ir, frozen); flat IR check
+   * - I-4
+     - Each SRAM's clock driver stood in the short row beside the macro's
+       corner, which reaches the grid only through 3.3 um of M2 rail, and
+       held the slice's worst drop (1.96 mV).
+     - low
+     - The slice's IR ECO moves the three drivers onto the nearest M5 strap
+       pair and routes their nets again.
+     - ECO sign-off of the slice (ir 0.23%, frozen)
