@@ -330,6 +330,11 @@ A chain step costs two cycles when only one probe of the slice walks the
 overflow array. When a field probe and a crossproduct probe of one slice walk
 at the same time, each step takes at most three cycles, and a table command
 waiting for the overflow array delays a step by one more cycle at most.
+A slice takes a field probe in every cycle while one probe in three walks a
+chain of one step and the others are found in their buckets: when every lookup
+sends its three field probes to one slice in that way, its crossproduct probes
+to four distinct slices without chains, and ``res_ready`` is held high, the
+block accepts a lookup every three cycles (at least 330 in 1,000 cycles).
 
 Registers
 ---------
@@ -443,8 +448,10 @@ access before the read of ``PORT_STATUS`` itself: 1 if it was aborted. Bit 1 is
 set when a write to ``CLEAR`` starts and cleared when a write to ``CLEAR``
 completes without abort. A 1 after an aborted access means that the tables may
 hold random or partly cleared entries, and the clear must be issued again. An access to ``PORT_STATUS`` is answered without
-the core and is never aborted, and it clears bit 0, so a second read returns
-bit 0 clear. A write to ``PORT_STATUS`` is ignored.
+the core, at the rising edge of ``reg_clk`` that takes its request, so
+``reg_ack`` is high from that edge on. It is never aborted, and it clears bit
+0, so a second read returns bit 0 clear. A write to ``PORT_STATUS`` is
+ignored.
 
 Resets
 ------
@@ -463,9 +470,12 @@ asynchronously with ``rst_n``, so no transfer completes at any edge at which
 never delivered, and restores ``GROUP_LEN``, ``CHAIN_LIMIT``, ``STATUS``, ``TABLE_INDEX`` and
 ``TABLE_WDATA`` to their reset values. The table contents and ``TABLE_RDATA`` are kept, except
 that a clear cut by the reset leaves the arrays partly cleared. After
-``rst_n`` rises, ``req_ready`` rises within 40 cycles unless a register access
-holds the block, and the first lookup offered then is accepted and resolved
-normally.
+``rst_n`` rises, the slices return their credits, which sets ``STATUS`` bit 1
+and lets ``req_ready`` rise, within 40 cycles. Counting the first rising edge
+of ``clk`` after an edge of ``rst_n`` as edge 1, ``req_ready`` is first high at
+edge 21 after ``rst_n`` rises, or at edge 35 after it fell if that is later
+(a reset shorter than 14 cycles, which the block stretches). The first lookup
+offered then is accepted and resolved normally.
 
 A register access that the core reset cuts, or that is requested while the
 core is in reset or leaving it, is completed on the ``reg_clk`` side with
@@ -473,8 +483,11 @@ core is in reset or leaving it, is completed on the ``reg_clk`` side with
 effect or not, and it is never executed twice. The register side answers
 accesses as aborted from the time it sees the core reset until the core has
 left reset and seen the request low; this takes at most 12 cycles of
-``reg_clk`` after ``rst_n`` rises. With ``res_ready`` high, every access is
-acknowledged within 400 ``reg_clk`` cycles of ``reg_req`` rising.
+``reg_clk`` after ``rst_n`` rises, and lasts until after ``STATUS`` bit 1 is
+set, so no access holds the block before ``req_ready`` rises, and the first
+access that the core executes reads that bit set. With ``res_ready`` high,
+every access is acknowledged within 400 ``reg_clk`` cycles of ``reg_req``
+rising.
 
 Register port reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -484,6 +497,10 @@ While ``reg_rst_n`` is low, ``reg_ack`` is low, falling asynchronously with
 ``PORT_STATUS``. An access that the core has already started is completed by
 the core without an acknowledge, and its effect stands. A request made after
 ``reg_rst_n`` rises is a new access, executed once and acknowledged normally.
+The port takes no request at the first three rising edges of ``reg_clk`` after
+``reg_rst_n`` rises; it takes a request at the first rising edge, from the
+fourth on, at which ``reg_req`` is high. A release in the same instant as a
+``reg_clk`` edge may count that edge or not.
 Lookups continue undisturbed through a register port reset.
 
 Scan

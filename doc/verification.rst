@@ -47,7 +47,8 @@ Bench structure
 and starts 1.713 ns late, an odd number of picoseconds, so that its edges never
 meet an edge of ``clk`` and the two clocks drift through every phase.
 
-Every run applies both resets, releases ``reg_rst_n`` and then ``rst_n``, waits
+Every run applies both resets (the ``regs`` run after six ``reg_clk`` cycles
+with both high), releases ``reg_rst_n`` and then ``rst_n``, waits
 12 ``reg_clk`` cycles so that accesses are no longer answered as aborted, and
 issues ``CLEAR`` before anything else. Its acknowledge is waited for and
 ``PORT_STATUS`` must read 0 after it. Gate-level runs start the SRAMs from
@@ -114,8 +115,14 @@ Checks in every run
      - ``reg_ack`` within 400 ``reg_clk`` cycles of ``reg_req`` rising while
        ``res_ready`` is held high (four times that otherwise, as a watchdog)
    * - ready after reset
-     - ``req_ready`` high within 40 cycles of ``rst_n`` rising when no access
-       holds the block
+     - ``req_ready`` low at every ``clk`` edge before, and high at, edge 21
+       after ``rst_n`` rises or edge 35 after it fell, whichever is later
+       (edges counted from the first after each); not checked for a reset in
+       ``test_mode``
+   * - port after reset
+     - ``reg_ack`` low at the first four ``reg_clk`` edges after ``reg_rst_n``
+       rises, since the port takes no request before the fourth; not checked
+       for a release in the same instant as an edge, nor in ``test_mode``
    * - lookups lost on reset
      - ``rst_n`` falling empties the scoreboard, so a result of a lookup
        accepted before the reset shows up as a tag error
@@ -180,19 +187,26 @@ Runs
        walker) in one slice, 0 to 3 steps, each lookup alone; the two walked
        together at 24 offsets; again with a table write to the slice's
        overflow array, half of them rewriting the end of the walked chain;
-       chains of 3, 8 and 9 steps (the last ending in a miss) under ``CHAIN_LIMIT`` 8, 3, 2 and 0
+       chains of 3, 8 and 9 steps (the last ending in a miss) under ``CHAIN_LIMIT`` 8, 3, 2 and 0; the window wrapped with
+       ``res_ready`` low and slice 1's field link out of credits; a lookup
+       offered every cycle with all three field probes in slice 0, one
+       walking a one-step chain, then twelve ``CHAIN_LIMIT`` writes during
+       that load (below)
      - ``FIGURE chain_step_cycles``, the largest of (latency with k steps -
        latency with none) / k rounded up, at most 2; each lookup of the pair
        at most 1 cycle a step above its lone latency, plus 1 with the table
        write for the crossproduct walk, or one cycle after the lookup ahead
-       of it; a route and ``res_error`` together
+       of it; a route and ``res_error`` together; every result of the wrapped
+       window; at least 330 lookups in 1,000 cycles on the one-slice load
      - DR-4, R-4
    * - ``core_reset``
      - ``rst_n`` at each offset of 0 to 30 core cycles after ``reg_req`` rises,
        for a ``TABLE_CMD`` write and for a ``STATUS`` read; ``rst_n`` at ten
        phases of a ``clk`` cycle during traffic, with a table write cut in
        every other one; three one-cycle pulses with a lookup offered every
-       cycle; an access in the first ``reg_clk`` cycle after ``rst_n``
+       cycle; ``rst_n`` with slice 1's crossproduct FIFO full, then a lookup
+       every cycle; ``STATUS`` reads from the first ``reg_clk`` cycle after
+       ``rst_n`` rises; an access in the first ``reg_clk`` cycle after ``rst_n``
        rises; a ``GROUP_LEN`` write 0 to 14 ``reg_clk`` cycles after
        ``rst_n`` rises; ``rst_n`` during a clear; both resets with
        ``test_mode`` at 1, then both in functional mode and a clear
@@ -203,14 +217,17 @@ Runs
        cut by ``reg_rst_n`` 0 to 7 cycles after the request, then at once a
        write of the same entry that changes a route; table writes cut by
        ``reg_rst_n``; ``reg_rst_n`` during a clear; a ``GROUP_LEN`` write cut
-       by ``reg_rst_n`` at 21 times from 0.3 to 11.3 ns after its request
+       by ``reg_rst_n`` at 21 times from 0.3 to 11.3 ns after its request;
+       ``PORT_STATUS`` reads first seen at the third, fourth and fifth
+       ``reg_clk`` edge after ``reg_rst_n`` rises
      - see below
      - DR-8, R-2
    * - ``regs``
-     - every register read after the first clear, written with ones and
-       patterns, and read again; unmapped addresses; table writes and reads
-       of every array; ``rst_n`` with state to keep; a clear with lookups in
-       flight
+     - both clocks run for six ``reg_clk`` cycles with both resets high
+       before the power-up resets; every register read after the first
+       clear, written with ones and patterns, and read again; unmapped
+       addresses; table writes and reads of every array; ``rst_n`` with state
+       to keep; a clear with lookups in flight
      - see below
      - DR-2
 
@@ -259,6 +276,19 @@ Core reset
   defaults against the unchanged tables.
 * After each one-cycle pulse the lookup held on the request link is accepted in
   the first cycle in which ``req_ready`` is high, and results follow.
+* Stale probes: slice 1 gets tables whose (*,G) /32 probes read eight
+  overflow entries and end in error, and lookups on them are offered every
+  cycle for 150 cycles, so that its crossproduct walker and FIFO are full and
+  the link's credits run out. ``rst_n`` then falls for three cycles, and 400
+  lookups of the pool tables follow from the first cycle after the release,
+  keeping every slot in use for longer than sixteen such walks take. Every
+  result must match the model: a leftover probe walked after the reset would
+  send its error to a slot in use. Some lookup before the reset must have
+  ended in error, which shows that the long chains were walked.
+* ``STATUS`` reads back to back from the first ``reg_clk`` cycle after
+  ``rst_n`` rises, each followed by a ``PORT_STATUS`` read, after a 24-cycle
+  reset and after a one-cycle pulse: the first read that is not aborted must
+  return 2, and one must come within 25 pairs.
 * The access in the first ``reg_clk`` cycle after ``rst_n`` rises must be
   reported as aborted, and the ``GROUP_LEN`` it writes reads either value.
 * A ``GROUP_LEN`` write whose request rises 12 ``reg_clk`` cycles or more
@@ -287,6 +317,33 @@ Register port reset
   request, before or after the core has taken it, leaves the old or the new
   value, ``PORT_STATUS`` reads 0 after it, the next access is acknowledged,
   and lookups then resolve with the length read back.
+* Release: after a ``reg_rst_n`` over two ``reg_clk`` edges, a ``PORT_STATUS``
+  read whose request is first seen at edge 3, 4 or 5 after the release must
+  be seen acknowledged at edge 5, 5 and 6: the port takes it at the fourth
+  edge, or at the first after it, and answers at the edge that takes it.
+
+Window wrap and one-slice load (``chains`` run)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Window wrap: slots are taken in turn from ``rst_n`` on, so the bench knows
+  each lookup's slot. The window is emptied with its next slot at 32, then
+  ``res_ready`` is held low and 48 lookups fill it, each sending slice 1 a
+  field probe that walks a two-step chain; then again from slot 44, where the
+  lookups in slots 44 to 47 and in every fourth slot from 0 send slice 1
+  nothing. The first sixteen probes fill the slice's FIFO and walker, and the
+  others wait for credits below the head, so the field picker must grant
+  them one at a time, oldest first, while the oldest waiting slot moves up
+  through every span of its prefix, with and without gaps. The window must
+  hold 48 lookups, and all 48 results must come and match the model once
+  ``res_ready`` is high again.
+* One-slice load: every lookup sends its three field probes to slice 0, the
+  source probe walking a one-step chain, and its crossproduct probes to four
+  distinct slices. Lookups are offered every cycle, and over 600 cycles after
+  300 of warm-up at least 330 in 1,000 cycles must be accepted (the
+  specification's rate for this load; 333 measured). Twelve ``CHAIN_LIMIT``
+  writes with its value follow during the same load, each answered by the
+  slice in one cycle in which its field results wait, so that bucket and chain
+  results are queued together; every result is checked.
 
 Registers
 ^^^^^^^^^
@@ -358,15 +415,19 @@ The values are those of ``signoff run signoff/mcl_top.toml --only
 lock,design,bench`` at ``WINDOW`` 48, and the same at the slice level, where
 every run passes; ``virus`` accepts a lookup in every one of its 3,000 cycles.
 The ten runs take about 16 s of Verilator time together on a shared machine
-(sign-off's ``rtl_simulation_s``; 23 s while the mutants run beside them),
-against the 40 s allowed; the hotspots of the three ``random`` runs take
-about half of it, most of that in loading their tables.
+(sign-off's ``rtl_simulation_s``; up to 24 s on a busier one), against the 40 s
+allowed; the hotspots of the three ``random`` runs take about half of it, most
+of that in loading their tables, and ``core_reset`` and ``chains`` about 3 s
+and 1 s.
 
 The other limits that the bench applies are the contended chain step of 3
 cycles plus 1 for a waiting table command, the acknowledge bound of 400
-``reg_clk`` cycles, ``req_ready`` within 40 cycles of ``rst_n`` rising, the
-12 ``reg_clk`` cycles of abort answers after ``rst_n`` rises, and the 256-cycle
-clear.
+``reg_clk`` cycles, ``req_ready`` within 40 cycles of ``rst_n`` rising and
+first high at edge 21 after it rises or 35 after it falls, the fourth
+``reg_clk`` edge after ``reg_rst_n`` rises as the first at which the port
+takes a request, the 12 ``reg_clk`` cycles of abort answers after ``rst_n``
+rises, the 256-cycle clear, and 330 lookups in 1,000 cycles on the one-slice
+load of the ``chains`` run. None of these prints a ``FIGURE`` line.
 
 Mutants and coverage
 --------------------
@@ -374,11 +435,10 @@ Mutants and coverage
 Sign-off draws mutants in the RTL and runs every bench run on each, and
 measures line and branch coverage over all runs (``signoff help function``).
 The figures below are from ``signoff run signoff/mcl_top.toml --only
-lock,design,bench,mutants,coverage -j 4 --out build/verif/all-mcl_top`` and
-the same for ``signoff/mcl_slice.toml`` (``build/verif/all-mcl_slice``), with
-the default draw, on the bench described here. They took 19 min 34 s and
-4 min 27 s at ``-j 4`` on a shared machine, almost all of it the mutants; CI
-runs the same checks at ``-j 8``.
+lock,design,bench,mutants,coverage -j 4`` and the same for
+``signoff/mcl_slice.toml``, with the default draw, on the bench described
+here. They took 15 min 15 s and 4 min 23 s at ``-j 4`` on a shared machine,
+almost all of it the mutants; CI runs the same checks at ``-j 8``.
 
 .. list-table::
    :header-rows: 1
@@ -389,22 +449,62 @@ runs the same checks at ``-j 8``.
      - Lines (bar 90%)
      - Branches (bar 90%)
    * - ``mcl_top``
-     - 27 of 30 caught (90%), 1 more proved equivalent
-     - 15 of 20 (75%), 3 more proved equivalent
-     - 99.6% (937 of 941)
-     - 99.1% (346 of 349)
+     - 29 of 30 caught (97%), 1 more proved equivalent
+     - 17 of 20 (85%), 3 more proved equivalent
+     - 100% (941 of 941)
+     - 96.3% (361 of 375)
    * - ``mcl_slice`` (``u_slice0``)
-     - 28 of 30 (93%), 1 more proved equivalent, 2 set aside (RAM pins)
+     - 29 of 30 (97%), 1 more proved equivalent, 2 set aside (RAM pins)
      - 18 of 20 (90%)
-     - 98.8% (318 of 322)
-     - 98.5% (133 of 135)
+     - 100% (322 of 322)
+     - 95.2% (140 of 147)
 
-Before the hotspots the top caught 25 of 30 and 14 of 20, the slice 28 of 30
-and 17 of 20. The hotspots catch a slice's field credit counter stuck at
-eight (a credit returned in every cycle, so the query FIFO overflows once the
-walker backs up), a flipped pointer bit in a crossproduct chain start queue,
-``CHAIN_LIMIT`` 0 ignored by a crossproduct walker, and a second result
-written over the head of a full field result queue.
+Before the checks of the reset release, the stale probes, the window wrap and
+the one-slice load, the same draw left the top at 27 of 30 and 15 of 20 and
+the slice at 28 of 30 and 18 of 20, with lines at 99.6% (937 of 941) and
+98.8% (318 of 322) and branches at 99.1% (346 of 349) and 98.5% (133 of 135).
+Those coverage figures predate the RTL's checks that wait for a reset held
+eight cycles, whose reset counters add 26 branch points at the top and 12 in
+the slice (below). Before the hotspots the top caught 25 of 30 and 14 of 20,
+the slice 28 of 30 and 17 of 20. The hotspots catch a slice's field credit
+counter stuck at eight (a credit returned in every cycle, so the query FIFO
+overflows once the walker backs up), a flipped pointer bit in a crossproduct
+chain start queue, ``CHAIN_LIMIT`` 0 ignored by a crossproduct walker, and a
+second result written over the head of a full field result queue.
+
+The later checks catch these mutants:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Caught by
+   * - top: ``credits_full`` inverted
+     - ready after reset, in every run: ``STATUS`` bit 1 and the hold drop
+       right after the core reset, and ``req_ready`` rises 13 edges before
+       edge 21 after ``rst_n`` rises.
+   * - top: ``u_reg_reset.u_sync.first_stage`` not reset
+     - ``reg_reset``: the synchronizer releases one edge early, the port takes
+       a request at the third ``reg_clk`` edge after ``reg_rst_n`` rises, and
+       a ``PORT_STATUS`` read first seen there is acknowledged an edge early
+       (also the port-after-reset check of every run).
+   * - top: ``empty`` of slice 1's crossproduct FIFO resets to 0
+     - ``core_reset``, stale probes: the eight leftover probes are walked
+       twice after the reset, each reading eight overflow entries, and their
+       error results reach slots in use, whose lookups then report
+       ``res_error``.
+   * - top: ``u_field_arbiter`` of slice 1, one term of the lowest-slot
+       prefix (slots 32 to 35 into slot 36) of the wrapped half
+     - ``chains``, window wrap with gaps: with slots 33 to 35 and 37 waiting,
+       36 not, and nothing waiting below 32 or from the head up, slots 33
+       and 37 are granted together, slot 33's probe is never sent, and the
+       run stops for want of its result.
+   * - slice: ``in_flight`` of the field walker resets to 4
+     - ``chains``, one-slice load: the walker holds four probes, so the
+       chained source probes stall the bucket probes behind them, and 250
+       lookups in 1,000 cycles are accepted against the 330 that the
+       specification gives.
 
 Survivors, with the reason each is kept:
 
@@ -414,18 +514,6 @@ Survivors, with the reason each is kept:
 
    * - Mutant
      - Reason
-   * - top: ``u_field_arbiter`` of slice 1, one term of the lowest-slot
-       prefix (slots 32 to 35 into slot 36) of the wrapped half
-     - grants two slots at once only when slice 1's waiting field probes all
-       lie below the window head, begin in slots 32 to 35 and skip slot 36
-       while slot 37 waits; that needs some 32 lookups waiting for their
-       results ahead of the oldest probe still waiting for the slice. The
-       hotspots scatter the waiting slots over a full window, but no run
-       reaches this arrangement.
-   * - top: ``u_reg_reset.u_sync.first_stage`` not reset
-     - the register port's reset synchronizer then releases one ``reg_clk``
-       cycle early; the specification gives no release latency, so no check
-       derived from it can tell.
    * - top: reset term of the request register's clock gate
        (``u_request_gate``), and of a slot's field result gate
        (``g_field[2].u_field_gate``)
@@ -435,37 +523,39 @@ Survivors, with the reason each is kept:
    * - top: ``data_take`` of slice 6's table unit without its state term
      - differs only when a table beat reaches the head of the field FIFO
        outside the idle and data states; the top has one command out at a
-       time and sends its beats in consecutive cycles, so no input leads
+       time and sends its beats in consecutive cycles, and a core reset
+       empties the dispatch and the slices together, so no input leads
        there.
-   * - top: ``empty`` of slice 1's crossproduct FIFO resets to 0
-     - after each reset the walker walks the eight stale FIFO entries twice
-       and returns sixteen extra credits, which wrap the top's counter back to
-       eight; its stale results would corrupt a lookup only if they reached a
-       slot whose crossproduct probes are already out, and in no run did one
-       arrive that late.
-   * - top: ``credits_full`` inverted
-     - ``STATUS`` bit 1 and the hold drop right after ``rst_n`` instead of
-       after the slices return their credits; accesses are answered as
-       aborted during that time, and the specification gives ``req_ready``
-       an upper bound only, so no port shows it.
    * - top: storage clock gate of slice 1's field result queue open in every
        cycle
      - rewrites the entry under the write pointer without a push, which
-       differs only while the queue holds eight results; the hotspots fill
-       such a queue to seven (they catch the slice's mutant that overwrites
-       the entry after the pointer), but no run makes this one visible.
+       differs only while the queue holds eight results, and no input fills
+       it to eight. A walker holds at most eight probes from its FIFO to its
+       result port, and its field results wait only in the cycles in which
+       a table command's answer holds the result link. In any other cycle a
+       result is sent whenever one is held, so the queue gains one only when
+       a bucket result and a chain result finish together, which leaves two
+       of the eight outside it: seven at most. To reach eight, every probe of
+       the walker must be in the queue at an answer beat; but the walker
+       takes no probe from the command's header to its last beat, so it
+       holds eight at an answer beat only if it has sent nothing since the
+       header, that is with its queue empty and nothing finishing in the
+       cycles between; and at most two results finish in the beats of one
+       answer (the single beat of a write or configuration command; the four
+       of a read, by which time no bucket result is left and chain results
+       come three cycles apart at the least). The most seen in any run,
+       counted in a copy of the bench that reads the queue, is three.
    * - slice: issue register gate of the crossproduct walker always open
      - the register loads in every cycle, and the read stage takes it only in
        the cycle after a probe is taken, when both hold that probe.
-   * - slice: ``in_flight`` of the field walker resets to 4
-     - the walker then holds four probes instead of eight: slower, with the
-       same results, and the rate and latency bounds still met.
    * - slice: storage clock gate of the crossproduct result queue open in
        every cycle
-     - rewrites the entry under the write pointer without a push, which
-       differs only while the queue holds eight results. The queue fills only
-       while bucket results come every cycle and chain results every other
-       cycle for several cycles; no run makes this visible.
+     - as for the field result queue, the entry under the write pointer
+       differs only while the queue holds eight results. The crossproduct
+       walker's result port never waits, so its queue gains a result only
+       when a bucket result and a chain result finish together, one of them
+       sent, which leaves two of its eight probes outside the queue: it never
+       holds more than seven (two in any run, counted as above).
    * - slice: ``fr_hit`` high on table response beats
      - the top ignores ``fr_hit`` on response beats, and the plan defines it
        only for probes; the slice is tested at the top's ports alone.
@@ -480,12 +570,20 @@ of the register core's, the table unit's and the walker's state registers):
   edge, so the core always still sees it there.
 * ``mcl_slice_table.sv`` line 113, the table unit waiting for a data beat:
   the top sends the three beats of a write in consecutive cycles.
-* ``mcl_slice_queue.sv`` lines 66 to 69, two results pushed into a result
-  queue in a cycle without a pop: only the field walker's queue, during the
-  one-cycle answer of a command such as ``CHAIN_LIMIT``, with a bucket result
-  and a chain result finishing in that cycle. The hotspots rewrite
-  ``CHAIN_LIMIT`` with its value four times while chained field probes are
-  in flight, but no run meets that cycle.
+* The arm of the reset counter of the RTL's own checks for a reset that is
+  high before it has been low for eight cycles, in the twelve modules on the
+  core reset (six of them in the slice): that reset powers up low from the
+  simulator's zero start and is held low for 16 cycles, longer than the
+  counters wait. The register port's counter, whose reset follows
+  ``reg_rst_n`` within three ``reg_clk`` edges, is reached by the ``regs``
+  run, which lets both clocks run for six ``reg_clk`` cycles with both
+  resets high before it applies them.
+
+The two pushes into a result queue in a cycle without a pop
+(``mcl_slice_queue.sv`` lines 66 to 69), which no run reached before, now
+come in the ``chains`` run, whose twelve ``CHAIN_LIMIT`` writes during the
+one-slice load meet a bucket result and a chain result finishing in the
+answer's cycle four or five times.
 
 Points the specification leaves open
 ------------------------------------

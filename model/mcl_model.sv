@@ -27,6 +27,25 @@ package mcl_model;
   localparam int GROUP_LEN_RESET = 24;
   localparam int CHAIN_LIMIT_RESET = 8;
 
+  // RESET RELEASE
+  // req_ready is first high at the later of these rising clk edges, counted from the
+  // first edge after rst_n rises and after it falls (Resets, Core reset alone).
+  localparam int READY_AFTER_RISE = 21;
+  localparam int READY_AFTER_FALL = 35;
+  // The register port first takes a request at this rising reg_clk edge after
+  // reg_rst_n rises, and answers a PORT_STATUS access at the edge that takes it
+  // (Resets, Register port reset alone).
+  localparam int PORT_FIRST_EDGE = 4;
+
+  // Rising clk edge, counted like the two above, at which req_ready is first high.
+  function automatic longint ready_edge(longint fall_edge, longint rise_edge);
+    longint after_rise;
+    longint after_fall;
+    after_rise = rise_edge + READY_AFTER_RISE;
+    after_fall = fall_edge + READY_AFTER_FALL;
+    return (after_rise > after_fall) ? after_rise : after_fall;
+  endfunction
+
   typedef struct {
     bit hit;
     bit error;

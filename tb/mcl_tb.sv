@@ -25,6 +25,7 @@ module mcl_tb;
   localparam int ABORT_WINDOW = 12;              // reg_clk cycles from rst_n rising
   localparam int LATENCY_BOUND = 28;
   localparam int RATE_BOUND = 850;
+  localparam int SLICE_RATE_BOUND = 330;         // lookups per 1000 cycles, one slice's field link
   localparam int STEP_BOUND = 2;
   localparam int CONTENDED_STEP = 3;
   localparam int CLEAR_CYCLES = 256;
@@ -148,6 +149,7 @@ module mcl_tb;
   int last_ready_low = 0;
   int core_resets = 0;
   longint rst_rise_ps = 0;
+  int slot_tail = 0;                             // lookups accepted since rst_n, modulo WINDOW
 
   // register port
   localparam int CHANGE_NONE = 0;
@@ -250,6 +252,7 @@ module mcl_tb;
       entry.chain_limit = model.chain_limit;
       flight.push_back(entry);
       accepted_count++;
+      slot_tail = (slot_tail + 1) % WINDOW_SLOTS;
       if (flight.size() > most_in_flight) most_in_flight = flight.size();
     end
     if (!req_valid || req_ready) begin
@@ -422,6 +425,7 @@ module mcl_tb;
   // Lookups accepted before a core reset never return.
   always @(negedge rst_n) begin
     flight.delete();
+    slot_tail = 0;
     holding = 1'b0;
     reset_since_hold = 1'b1;
     staged_known = 3'b000;
@@ -468,6 +472,78 @@ module mcl_tb;
 
   always @(posedge reg_ack) ack_rise_ps = now_ps();
   always @(posedge reg_req) req_rise_ps = now_ps();
+
+  // READY AFTER RESET
+  // Edges are counted from the first rising clk edge after rst_n falls or rises; a
+  // reset in test_mode is skipped, since the tester then drives the reset itself.
+  longint clk_edge = 0;
+  longint rst_fall_edge = 0;
+  longint ready_due = -1;
+  bit ready_skip = 1'b0;
+  int ready_checked = 0;
+
+  always @(negedge rst_n) begin
+    rst_fall_edge = clk_edge;
+    ready_due = -1;
+  end
+
+  always @(posedge rst_n) begin
+    ready_due = ready_edge(rst_fall_edge, clk_edge);
+    ready_skip = test_mode || !resets_applied;
+  end
+
+  always @(posedge clk) begin
+    clk_edge++;
+    if (ready_due >= 0) begin
+      if (test_mode) ready_skip = 1'b1;
+      if (!ready_skip && req_ready === 1'b1 && clk_edge < ready_due) begin
+        fail($sformatf("req_ready high %0d clk edges before the edge that the reset release gives",
+                       ready_due - clk_edge));
+        ready_skip = 1'b1;
+      end
+      if (!ready_skip && clk_edge == ready_due) begin
+        if (req_ready !== 1'b1) fail("req_ready low at the edge that the reset release gives");
+        ready_checked++;
+      end
+      if (clk_edge >= ready_due) ready_due = -1;
+    end
+  end
+
+  // PORT AFTER RESET
+  // The port takes no request before PORT_FIRST_EDGE, so reg_ack is low at every edge
+  // up to it. The edges at which reg_req and reg_ack are first seen high are kept for
+  // the directed test. A release in the same instant as a reg_clk edge may count that
+  // edge or not, as a synchronizer may, so it is not checked.
+  int port_edge = -1;
+  int port_req_edge = -1;
+  int port_ack_edge = -1;
+  bit port_skip = 1'b0;
+  longint port_rise_ps = -1;
+  longint reg_edge_ps = -1;
+  int port_checked = 0;
+
+  always @(negedge reg_rst_n) port_edge = -1;
+
+  always @(posedge reg_rst_n) begin
+    port_edge = 0;
+    port_req_edge = -1;
+    port_ack_edge = -1;
+    port_rise_ps = now_ps();
+    port_skip = test_mode || !resets_applied || port_rise_ps == reg_edge_ps;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edge_ps = now_ps();
+    if (port_edge >= 0 && port_edge < 64) begin
+      port_edge++;
+      if (test_mode || (port_edge == 1 && reg_edge_ps == port_rise_ps)) port_skip = 1'b1;
+      if (port_req_edge < 0 && reg_req === 1'b1) port_req_edge = port_edge;
+      if (port_ack_edge < 0 && reg_ack === 1'b1) port_ack_edge = port_edge;
+      if (!port_skip && port_edge <= PORT_FIRST_EDGE && reg_ack === 1'b1)
+        fail($sformatf("reg_ack high at reg_clk edge %0d after reg_rst_n rose", port_edge));
+      if (!port_skip && port_edge == PORT_FIRST_EDGE) port_checked++;
+    end
+  end
 
   always @(posedge clk) begin
     if (virus_check && !(req_valid && req_ready)) begin
@@ -697,7 +773,15 @@ module mcl_tb;
     rst_n = 1'b1;
   endtask
 
+  // The regs run first lets both clocks run for six reg_clk cycles with both resets
+  // high, so that the resets act on a block that has run from its power-up state.
   task automatic power_up();
+    if (test_name == "regs") begin
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      repeat (6) @(posedge reg_clk);
+      #(0.9);
+    end
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     repeat (4) @(posedge reg_clk);
@@ -1064,6 +1148,75 @@ module mcl_tb;
     extra_b = int'(valid_b - limit_b);
   endtask
 
+  // ARBITER ACROSS THE WRAP
+  // The window's slots are taken in turn from rst_n on, so the bench knows the slot of
+  // each lookup. The window is emptied with its next slot at first, then res_ready is
+  // held low and 48 lookups fill it, so that the head stays near slot first. Some
+  // lookups never use the slice's field link; every other one sends it a probe that
+  // walks a two-step chain. The first sixteen of these fill the slice's FIFO and
+  // walker, and the others wait for credits, below the head once the window has
+  // wrapped, and must be granted one at a time, oldest first, while the oldest waiting
+  // slot moves up through every span of the picker. Two layouts: slots 32 to 47 take
+  // the credits and 0 to 31 wait; and 44 to 47 and every fourth slot from 0 on never
+  // use the link, so that the waiting slots have gaps.
+  task automatic arbiter_wrap(int slice);
+    int firsts [2] = '{32, 44};
+    int fasts [2] = '{0, 4};
+    bit [31:0] slow;
+    bit [31:0] fast;
+    bit [31:0] group;
+    int start;
+    drain();
+    builder.build_field_slice(slice, 2, 1'b1, slow, fast, group);
+    load_writes();
+    foreach (firsts[f]) begin
+      ready_percent = 100;
+      while (slot_tail != firsts[f]) begin
+        send_queue.push_back(make_lookup(group, fast));
+        drain();
+      end
+      start = result_count;
+      ready_percent = 0;
+      repeat (2) @(posedge clk);
+      for (int j = 0; j < WINDOW_SLOTS; j++)
+        send_queue.push_back(make_lookup(group, (j < fasts[f] || (f == 1 && j % 4 == 0)) ? fast : slow));
+      repeat (350) @(posedge clk);
+      if (flight.size() != WINDOW_SLOTS)
+        fail($sformatf("arbiter test: %0d lookups in flight with res_ready low, not %0d",
+                       flight.size(), WINDOW_SLOTS));
+      ready_percent = 100;
+      drain();
+      if (result_count - start != WINDOW_SLOTS) fail("arbiter test: results missing");
+    end
+  endtask
+
+  // FIELD WALKER RATE
+  // A lookup offered every cycle, all three of its field probes in one slice, the
+  // source probe walking a one-step chain and the group probes found in their
+  // buckets, and its crossproduct probes in four other slices: the slice takes a
+  // field probe every cycle, so the block accepts a lookup every three cycles. The
+  // load then goes on while CHAIN_LIMIT is written twelve times with its value, each
+  // a command answered in one cycle in which the walker's results wait, as bucket
+  // and chain results finish together.
+  task automatic walker_rate(int slice, output int rate);
+    bit [31:0] slow;
+    bit [31:0] fast;
+    bit [31:0] group;
+    longint start_count;
+    drain();
+    builder.build_field_slice(slice, 1, 1'b0, slow, fast, group);
+    load_writes();
+    ready_percent = 100;
+    for (int j = 0; j < 900; j++) send_queue.push_back(make_lookup(group, slow));
+    repeat (300) @(posedge clk);
+    start_count = accepted_count;
+    repeat (600) @(posedge clk);
+    rate = int'((accepted_count - start_count) * 1000 / 600);
+    repeat (12) write_register(ADDR_CHAIN_LIMIT, 32'(model.chain_limit));
+    send_queue.delete();
+    drain();
+  endtask
+
   task automatic test_chains();
     chain_layout_t layout;
     lookup_t lookup_a;
@@ -1191,6 +1344,17 @@ module mcl_tb;
     write_register(ADDR_CHAIN_LIMIT, 32'd8);
     model.chain_limit = 8;
     if (error_seen == 0) fail("no lookup ended at the chain limit");
+
+    arbiter_wrap(1);
+    begin
+      int rate;
+      walker_rate(0, rate);
+      note($sformatf("one-slice field load with one-step chains: %0d lookups per 1000 cycles",
+                     rate));
+      if (rate < SLICE_RATE_BOUND)
+        fail($sformatf("one-slice field load: %0d lookups per 1000 cycles, below %0d", rate,
+                       SLICE_RATE_BOUND));
+    end
   endtask
 
   // CORE RESET
@@ -1493,12 +1657,88 @@ module mcl_tb;
     if (match_seen[MATCH_NONE] == 0) fail("no lookup missed after the clear");
   endtask
 
+  // The reset empties the slice FIFOs: rst_n falls while one slice's crossproduct
+  // FIFO and walker are full of probes that each read eight overflow entries and end
+  // in error. Lookups are offered from the first cycle after the release and keep
+  // every slot busy for 400 cycles, the time in which such leftovers would still be
+  // walked, so a result of one of them would reach a slot in use and set its error.
+  task automatic core_reset_stale(int slice);
+    bit [31:0] keep_sources[$];
+    bit [31:0] keep_groups[$];
+    bit [31:0] stale_groups[$];
+    int errors_before;
+    drain();
+    keep_sources = pool_source;
+    keep_groups = pool_group;
+    builder.build_stale(slice, 2, model.chain_limit, stale_groups);
+    load_writes();
+    pool_group = stale_groups;
+    pool_source.delete();
+    repeat (4) pool_source.push_back(find_key(KIND_SOURCE, -1, -1, 32'h0C000000, 32'h00FFFFFF));
+    ready_percent = 100;
+    gap_percent = 0;
+    unknown_percent = 0;
+    errors_before = error_seen;
+    feed_remaining = 1000000;
+    repeat (150) @(posedge clk);
+    feed_remaining = 0;
+    send_queue.delete();
+    #(0.35 * period_ns);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    pool_source = keep_sources;
+    pool_group = keep_groups;
+    errors_before = error_seen - errors_before;
+    feed_remaining = 400;
+    drain();
+    if (errors_before == 0) fail($sformatf("no lookup on slice %0d's long chains ended in error", slice));
+  endtask
+
+  // The first accesses after rst_n rises, STATUS reads back to back from the first
+  // reg_clk cycle after the release, each followed by a PORT_STATUS read. The register
+  // side answers as aborted until STATUS bit 1 is set, so the first STATUS read that
+  // is executed reads 2. After a long reset and after a one-cycle pulse.
+  task automatic core_reset_status();
+    bit [31:0] status;
+    bit [31:0] port_status;
+    int status_id;
+    int port_id;
+    int aborted;
+    for (int p = 0; p < 2; p++) begin
+      drain();
+      @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n = 1'b0;
+      repeat ((p == 0) ? 24 : 1) @(posedge clk);
+      #(0.2 * period_ns);
+      rst_n = 1'b1;
+      aborted = 0;
+      forever begin
+        issue(1'b0, ADDR_STATUS, 32'h0, status_id);
+        issue(1'b0, ADDR_PORT_STATUS, 32'h0, port_id);
+        complete(status_id, status);
+        complete(port_id, port_status);
+        if (!port_status[0]) break;
+        aborted++;
+        if (aborted > 2 * ABORT_WINDOW) break;
+      end
+      note($sformatf("STATUS after rst_n: %0d reads aborted, then 0x%08h", aborted, status));
+      if (port_status[0]) fail("STATUS reads after rst_n still aborted");
+      else if (status != 32'h2)
+        fail($sformatf("first STATUS read executed after rst_n returned 0x%08h", status));
+    end
+  endtask
+
   task automatic test_core_reset();
     core_reset_accesses();
     builder.build_pool(5, 5, 2, 3, 15, 10, pool_source, pool_group);
     load_writes();
     core_reset_phases();
     core_reset_pulses();
+    core_reset_stale(1);
+    core_reset_status();
     core_reset_first_access();
     core_reset_abort_window();
     core_reset_clear();
@@ -1538,6 +1778,39 @@ module mcl_tb;
       if (model.locate(kind, cross_key(source_class, group_class), slice, array, index)) return;
     end
     fail("no route in the pool table");
+  endtask
+
+  // The port first takes a request at PORT_FIRST_EDGE after reg_rst_n rises, and a
+  // PORT_STATUS read is answered at the edge that takes it. Requests first seen at the
+  // edge before, at that edge and at the one after; the master raises reg_req 0.2 ns
+  // after the edge at which it finds the access queued.
+  task automatic reg_reset_release();
+    bit [31:0] value;
+    int id;
+    int due;
+    for (int first = PORT_FIRST_EDGE - 1; first <= PORT_FIRST_EDGE + 1; first++) begin
+      @(posedge reg_clk);
+      #(0.9);
+      reg_rst_n = 1'b0;
+      repeat (2) @(posedge reg_clk);
+      #(1.3 + 0.4 * real'(first - PORT_FIRST_EDGE));
+      reg_rst_n = 1'b1;
+      repeat (first - 2) @(posedge reg_clk);
+      #(1.0);
+      issue(1'b0, ADDR_PORT_STATUS, 32'h0, id);
+      complete(id, value);
+      due = ((first > PORT_FIRST_EDGE) ? first : PORT_FIRST_EDGE) + 1;
+      note($sformatf("reg_rst_n release: request first seen at reg_clk edge %0d, reg_ack at %0d",
+                     port_req_edge, port_ack_edge));
+      if (port_req_edge != first)
+        fail($sformatf("release test: request first seen at edge %0d, not %0d", port_req_edge,
+                       first));
+      else if (port_ack_edge != due)
+        fail($sformatf("PORT_STATUS read first seen at reg_clk edge %0d after reg_rst_n rose: reg_ack seen at edge %0d, expected %0d",
+                       first, port_ack_edge, due));
+      if (!access_acked_last || value != 32'h0)
+        fail($sformatf("PORT_STATUS read after reg_rst_n gave 0x%08h", value));
+    end
   endtask
 
   task automatic test_reg_reset();
@@ -1648,6 +1921,7 @@ module mcl_tb;
     feed_remaining = 40;
     drain();
     set_config(24, 8);
+    reg_reset_release();
   endtask
 
   // REGISTERS
@@ -1850,8 +2124,9 @@ module mcl_tb;
     endcase
     drain();
 
-    note($sformatf("lookups %0d results %0d most in flight %0d register accesses %0d core resets %0d",
-                   accepted_count, result_count, most_in_flight, register_accesses, core_resets));
+    note($sformatf("lookups %0d results %0d most in flight %0d register accesses %0d core resets %0d, releases timed: core %0d port %0d",
+                   accepted_count, result_count, most_in_flight, register_accesses, core_resets,
+                   ready_checked, port_checked));
     note($sformatf("matches none %0d (*,G)/L %0d (*,G)/32 %0d (S,G)/L %0d (S,G)/32 %0d, rpf ok %0d fail %0d, error %0d",
                    match_seen[0], match_seen[1], match_seen[2], match_seen[3], match_seen[4],
                    rpf_ok_seen, rpf_fail_seen, error_seen));

@@ -466,6 +466,64 @@ package mcl_tb_tables;
       end
     endfunction
 
+    // STALE PROBES
+    // Groups whose group /32 entries lie outside the slice and whose (*,G) /32 routes
+    // sit in it behind one decoy more than the chain limit allows, so that each such
+    // probe reads limit overflow entries and ends in error.
+    function void build_stale(int slice, int count, int limit, ref bit [31:0] groups[$]);
+      bit [11:0] class_id;
+      groups.delete();
+      for (int j = 0; j < count; j++) begin
+        groups.push_back(group_key(~(8'h1 << slice), 8'hFF, 24, 32'hE8000000, 32'h07FFFFFF, 1'b1,
+                                   1'b0));
+        do class_id = random_class();
+        while (slice_of(KIND_STAR_GROUP, cross_key(12'h0, class_id)) != slice ||
+               !model.bucket_free(KIND_STAR_GROUP, cross_key(12'h0, class_id)));
+        void'(model.insert(field_entry(KIND_GROUP, groups[j], class_id)));
+        void'(model.insert(route(KIND_STAR_GROUP, 12'h0, class_id), limit + 1));
+      end
+    endfunction
+
+    // ONE SLICE
+    // For the directed loads of one slice's field link: a source whose source probe
+    // lands in the slice and walks a chain of the given steps, a source whose probe
+    // lands elsewhere and is not written, and a group whose /32 and /L probes land
+    // elsewhere (away) or in the slice (!away), found in their buckets. The four
+    // crossproduct probes of the group with the first source land in four slices, and
+    // only the (*,G) /32 route is written, in its bucket.
+    function void build_field_slice(int slice, int steps, bit away, output bit [31:0] slow,
+                                    output bit [31:0] fast, output bit [31:0] group);
+      bit [7:0] slices;
+      bit [11:0] source_class;
+      bit [11:0] group_class;
+      bit [11:0] prefix_class;
+      bit [2:0] kinds[$];
+      bit [31:0] keys[$];
+      bit present[$];
+      bit placed;
+      slices = away ? ~(8'h1 << slice) : (8'h1 << slice);
+      slow = free_key(KIND_SOURCE, slice, 32'h0A000000, 32'h00FFFFFF);
+      do fast = find_key(KIND_SOURCE, -1, -1, 32'h0B000000, 32'h00FFFFFF);
+      while (slice_of(KIND_SOURCE, fast) == slice || model.probe(KIND_SOURCE, fast, 255).hit);
+      group = group_key(slices, slices, 24, 32'hE0000000, 32'h0FFFFFFF, 1'b1, 1'b1);
+      placed = 1'b0;
+      for (int attempt = 0; attempt < 10000 && !placed; attempt++) begin
+        source_class = random_class();
+        group_class = random_class();
+        prefix_class = random_class();
+        kinds = '{KIND_SG_GROUP, KIND_SG_PREFIX, KIND_STAR_GROUP, KIND_STAR_PREFIX};
+        keys = '{cross_key(source_class, group_class), cross_key(source_class, prefix_class),
+                 cross_key(12'h0, group_class), cross_key(12'h0, prefix_class)};
+        present = '{1'b0, 1'b0, 1'b1, 1'b0};
+        placed = probes_apart(kinds, keys, present);
+      end
+      if (!placed) $fatal(1, "one-slice table: no classes for slice %0d", slice);
+      void'(model.insert(field_entry(KIND_SOURCE, slow, source_class), steps));
+      void'(model.insert(field_entry(KIND_GROUP, group, group_class)));
+      void'(model.insert(field_entry(KIND_PREFIX, prefix(group, 24), prefix_class)));
+      void'(model.insert(route(KIND_STAR_GROUP, 12'h0, group_class)));
+    endfunction
+
     // CHAINS
     // Lookup A walks its source probe in the chosen slice, and lookup B walks its
     // (*,G) /32 probe there. Every other probe of A and B has a slice to itself, so the
