@@ -400,18 +400,24 @@ from 0.8 to 0.1 mA along 95 um at x 126. Summed over the length, those
 currents drop about 10.0, 5.2 and 4.0 mV on the stripes alone, the largest
 part of the 13.5 mV.
 
-The top's ECO adds three VSS stripes east of each of these stripes, from
-its northernmost feed point to the stripe's end, joined to it by M9 bars at
-the feed point and at the far end, and tied to every M8 VSS strap that they
-cross by the grid's own 4 x 1.6 um via array. Each stripe is 4 um wide, the
-widest that the rules allow on M9, with 2 um gaps. Four stripes in parallel
-carry the same current at a quarter of the resistance, so the stripe term
-falls to about 2.5, 1.3 and 1.0 mV, and the worst point should fall by
-5 to 7 mV. Three stripes fill 18 of the 40 um between a VSS stripe and the
+The top's ECO adds three VSS stripes east of each VSS stripe, joined to it
+by M9 bars at each of its feed points and at both ends, and tied to every
+M8 VSS strap that they cross by the grid's own 4 x 1.6 um via array. Each
+stripe is 4 um wide, the widest that the rules allow on M9, with 2 um gaps.
+Four stripes in parallel carry the same current at a quarter of the
+resistance, so the stripe term at the north end falls to about 2.5, 1.3
+and 1.0 mV. Three stripes fill 18 of the 40 um between a VSS stripe and the
 next column's VDD stripe, which keeps the wide-metal spacing to the VDD
-stripe. No clock buffer stands north of the last bump row, so none is moved
-at the top. The corner, where the crossbar drivers and the trunk meet, reads
-at most 6.4 mV on either rail and needs no change.
+stripe; at the die's east edge only one fits.
+
+A first ECO added the stripes only north of the west arm's last feed
+points. It took ``u_slice3`` from 13.5 to 10.7 mV, and the worst point moved
+to ``u_slice6`` in the south arm at 11.5 mV (1.82%), unchanged, where the
+same single stripes carry the current between feed points 100 um apart.
+The ECO therefore widens every VSS stripe over its whole length. No clock
+buffer stands in the worst bins (the slices' pins), so none is moved at the
+top. The corner, where the crossbar drivers and the trunk meet, reads at
+most 6.4 mV on either rail and needs no change.
 
 In the slice, the worst drop (1.96 mV on VDD, 1.68 mV on VSS) lay in the
 short row beside the field array's inner top corner, where the row begins
