@@ -1,12 +1,13 @@
 # IR ECO
-# The VSS hot spot lies at the north end of the west arm, above the last
-# bump row. There the nearest VSS bump of each column stands 50 to 100 um
-# south of the slice pins, and the current runs there on single 4 um M9
-# stripes. Beside each VSS stripe that feeds the area, three more 4 um
-# stripes are added from the bump's row to the end of the stripe, joined to
-# it by M9 bars at the bump and at the far end, and tied to every M8 VSS
-# strap that they cross by the grid's own via array. The sizes follow from
-# the currents of the first sign-off run (doc/plan.rst, IR ECO).
+# The top's VSS drop is set by its M9 stripes. Each bump column has one 4 um
+# VSS stripe, fed at every other bump row, and the current of the slices
+# runs along it to the feed points: at the west arm's north end, above the
+# last bump row, over 50 to 100 um. Beside every VSS stripe three more 4 um
+# stripes are added over its whole length, joined to it by M9 bars at each
+# of its feed points and at both ends, and tied to every M8 VSS strap that
+# they cross by the grid's own via array. Where the die's edge leaves less
+# room, fewer stripes are added. The sizes follow from the currents of the
+# first sign-off run (doc/plan.rst, IR ECO).
 set design [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
@@ -18,7 +19,7 @@ set strap_gap 2.0
 set strap_count 3
 set hot_spot_net VSS
 set hot_spot_box {0.0 525.0 151.2 574.02}     ;# north of the west arm's last bump row, in um
-set feed_reach 100.0                          ;# feed points up to two bump pitches south of it
+set edge_margin 2.0
 
 proc um {value} {
   global dbu
@@ -74,55 +75,68 @@ foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
 close $file
 
 # NEW STRIPES
-# For each stripe that crosses the hot spot, its northernmost feed point
-# below the box's top edge starts the new stripes, which run east of it up
-# to the stripe's end.
+set core [$design getCoreArea]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set west_right 0.0
+foreach row [$design getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] > 200.0 * $dbu} {
+    set west_right [expr {max($west_right, double([$box xMax]) / $dbu)}]
+  }
+}
 set wire [odb::dbSWire_create $net ROUTED]
 set added_stripes 0
 set added_vias 0
 set added_bars 0
-lassign $hot_spot_box box_left box_bottom box_right box_top
 foreach stripe $stripes {
   lassign $stripe x0 y0 x1 y1
-  if {$x1 < $box_left || $x0 > $box_right} continue
-  set centre [expr {($x0 + $x1) / 2}]
-  set feed ""
+  set feeds {}
   foreach source $sources {
     lassign $source x y
-    if {$x < $x0 - 0.01 || $x > $x1 + 0.01 || $y > $box_top || $y < $box_bottom - $feed_reach} continue
-    if {$feed eq "" || $y > $feed} {
-      set feed $y
+    if {$x >= $x0 - 0.01 && $x <= $x1 + 0.01 && $y >= $y0 && $y <= $y1} {
+      lappend feeds $y
     }
   }
-  if {$feed eq ""} continue
-  set bottom [expr {$feed - $strap_width / 2}]
+  if {$feeds eq ""} continue
+
+  # The stripes stay inside the rows: in the west arm, short of its inner
+  # edge.
+  set limit [expr {$y1 > 200.0 ? $west_right - $edge_margin : $core_right - $edge_margin}]
+  set count [expr {min($strap_count, int(($limit - $x1) / ($strap_width + $strap_gap)))}]
+  if {$count < 1} continue
   set right $x1
-  for {set index 1} {$index <= $strap_count} {incr index} {
+  for {set index 1} {$index <= $count} {incr index} {
     set left [expr {$x1 + $strap_gap + ($index - 1) * ($strap_width + $strap_gap)}]
     set right [expr {$left + $strap_width}]
-    odb::dbSBox_create $wire $m9 [um $left] [um $bottom] [um $right] [um $y1] STRIPE
+    odb::dbSBox_create $wire $m9 [um $left] [um $y0] [um $right] [um $y1] STRIPE
     incr added_stripes
     set x [expr {($left + $right) / 2}]
     foreach strap $straps {
       lassign $strap sx0 sy0 sx1 sy1
       set y [expr {($sy0 + $sy1) / 2}]
-      if {$y < $bottom + 0.8 || $y > $y1 - 0.8 || $x < $sx0 || $x > $sx1} continue
+      if {$y < $y0 + 0.8 || $y > $y1 - 0.8 || $x < $sx0 || $x > $sx1} continue
       odb::dbSBox_create $wire $via8 [um $x] [um $y] STRIPE
       incr added_vias
     }
   }
-  # Bars at the feed point and at the far end join the new stripes to the
+
+  # Bars at each feed point and at both ends join the new stripes to the
   # bump's own stripe.
-  odb::dbSBox_create $wire $m9 [um $x0] [um $bottom] [um $right] [um [expr {$bottom + $strap_width}]] STRIPE
-  odb::dbSBox_create $wire $m9 [um $x0] [um [expr {$y1 - $strap_width}]] [um $right] [um $y1] STRIPE
-  incr added_bars 2
-  puts [format "Stripe at x %.1f: feed at y %.1f, %d stripes of %.1f um to x %.1f, up to y %.1f" \
-    $centre $feed $strap_count $strap_width $right $y1]
+  set bars [list $y0 [expr {$y1 - $strap_width}]]
+  foreach feed $feeds {
+    lappend bars [expr {$feed - $strap_width / 2}]
+  }
+  foreach bottom $bars {
+    odb::dbSBox_create $wire $m9 [um $x0] [um $bottom] [um $right] [um [expr {$bottom + $strap_width}]] STRIPE
+    incr added_bars
+  }
+  puts [format "Stripe at x %.1f: %d feed points, %d stripes of %.1f um to x %.1f, y %.1f to %.1f" \
+    [expr {($x0 + $x1) / 2}] [llength $feeds] $count $strap_width $right $y0 $y1]
 }
 puts "IR ECO: $added_stripes M9 stripes, $added_bars M9 bars and $added_vias M8 to M9 vias added on $hot_spot_net"
 
 # CLOCK BUFFERS IN THE HOT SPOT
-# Clock buffers that cluster in the hot spot would be moved apart. The
+# Clock buffers that cluster in the worst spot would be moved apart. The
 # north end of the west arm holds the slice alone, so the count is reported.
 set clock_buffers 0
 foreach inst [$design getInsts] {
