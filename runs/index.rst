@@ -9,9 +9,10 @@ the flow's own pictures of both final levels (``make pictures``), and the
 IR and power maps of the virus run that ``make maps`` draws from the
 sign-off runs.
 
-Records of runs 10 to 14 stand in files of their own: runs 10 to 12 in
-``top-clock.rst``, run 13 in ``first-signoff.rst`` and run 14 in
-``second-signoff.rst``.
+Records of runs 10 to 16 stand in files of their own: runs 10 to 12 in
+``top-clock.rst``, run 13 in ``first-signoff.rst``, run 14 in
+``second-signoff.rst``, run 15 in ``clock-loop.rst`` and ``worst-paths.rst``,
+and run 16 in ``ir-eco.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +158,26 @@ Records of runs 10 to 14 stand in files of their own: runs 10 to 12 in
      - 0 (638 sampled windows)
      - 132,831 with taps
      - 156,784 die (L)
+   * - 15 wire loop in the registers' delay line
+     - top
+     - route
+     - +22.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 133,028 with taps
+     - 156,784 die (L)
+   * - 16 IR ECO trials, sign-off's IR check only
+     - both
+     - ECO
+     - +22.3 (flow)
+     - 0
+     -
+     -
+     -
+     - unchanged
+     - VSS 2.15% to 1.70%
 
 Run records
 -----------
