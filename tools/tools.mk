@@ -93,7 +93,8 @@ endef
 
 # FOUR-STATE BENCH RUN
 # Arguments: check name, folder, source files. The run passes when the
-# simulator exits 0 and the bench's last line is BENCH PASS.
+# simulator exits 0 and the bench's last line, ahead of the simulator's
+# closing count of repeated warnings, is BENCH PASS.
 XCHECK_SEED ?= 1
 
 define xcheck_run
@@ -101,7 +102,7 @@ define xcheck_run
 	@echo "four-state run of the smoke test, seed $(XCHECK_SEED)"
 	@status=0; $(SIM_RUN) $(3) -f tb/mcl_tb.f --top mcl_tb --seed $(XCHECK_SEED) +test=smoke \
 	  > $(2)/sim.log 2>&1 || status=$$?; \
-	  last=$$(grep -v "^[[:space:]]*$$" $(2)/sim.log | tail -1); \
+	  last=$$(grep -v -e "^[[:space:]]*$$" -e "^poppy: warning: [0-9]* more like " $(2)/sim.log | tail -1); \
 	  errors=$$(grep -c "^ERROR" $(2)/sim.log); \
 	  for kind in "^ERROR at" "^ERROR: "; do \
 	    grep "$$kind" $(2)/sim.log | sed 's/ at [0-9.]* ns//' | sort | uniq -c | sort -rn | head -5; done; \
