@@ -88,7 +88,7 @@ Clocks and resets
        ``reg_clk``
 
 The block's clock insertion delay from ``clk`` to its registers is about
-640 ps at SS and 370 ps at FF (mean over the top's registers; the slices'
+646 ps at SS and 372 ps at FF (mean over the top's registers, release run; the slices'
 flip-flops lie within the skew figures of the README). The chip's clock
 tree should deliver ``clk`` to the block's pin that much earlier than to
 the registers that talk to it, or take the insertion delay into the port
@@ -163,7 +163,8 @@ is shared as 0.5% inside a slice and 1.9% at the top, both at 1.0 times
 (2.4% in all). The block uses all of it up to its bumps, so the chip's
 package and bump drop come on top and are not part of this budget.
 The virus power of the block at SS is about 91 mW, of which the 24 SRAMs
-take about 76 mW (an estimate from the SRAM's typical-only view).
+take about 76 mW. After the IR ECO the block's own drop is 1.71% (VDD) and
+1.70% (VSS) (an estimate from the SRAM's typical-only view).
 
 Views
 -----

@@ -12,7 +12,8 @@ sign-off runs.
 Records of runs 10 to 16 stand in files of their own: runs 10 to 12 in
 ``top-clock.rst``, run 13 in ``first-signoff.rst``, run 14 in
 ``second-signoff.rst``, run 15 in ``clock-loop.rst`` and ``worst-paths.rst``,
-and run 16 in ``ir-eco.rst``.
+run 16 in ``ir-eco.rst`` and run 17 in ``release.rst``. ``signoff.csv`` is
+written by the sign-off command's ``--record`` in run 17.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +179,16 @@ and run 16 in ``ir-eco.rst``.
      -
      - unchanged
      - VSS 2.15% to 1.70%
+   * - 17 release run, one make signoff from a clean clone
+     - both
+     - sign-off, before and after the ECO
+     - +31.3 (top, ECO)
+     - 0
+     - +8.2
+     - 0
+     - 0 judged
+     - 121,037 placed (top), 10,659 (slice)
+     - 156,784 die (L)
 
 Run records
 -----------

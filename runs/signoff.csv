@@ -14,19 +14,50 @@ mcl_slice,setup_slack_ns,0.089713
 mcl_slice,synth_cells,8884
 mcl_slice,timed_endpoints,12172
 mcl_slice,wire_length_um,70441.6
+mcl_slice_eco,bench_chain_step_cycles,2
+mcl_slice_eco,bench_latency_cycles,22
+mcl_slice_eco,bench_lookups_per_kcycle,1000
+mcl_slice_eco,cell_area_um2,1905.46
+mcl_slice_eco,core_area_um2,7638.58
+mcl_slice_eco,die_area_um2,7924
+mcl_slice_eco,excepted_endpoints,0
+mcl_slice_eco,exceptions,2
+mcl_slice_eco,hold_slack_ns,0.009306
+mcl_slice_eco,period_ns,0.888
+mcl_slice_eco,power_mw,10.3615
+mcl_slice_eco,setup_slack_ns,0.089713
+mcl_slice_eco,synth_cells,8884
+mcl_slice_eco,timed_endpoints,12172
+mcl_slice_eco,wire_length_um,70446.9
 mcl_top,bench_chain_step_cycles,2
 mcl_top,bench_latency_cycles,22
 mcl_top,bench_lookups_per_kcycle,1000
-mcl_top,cell_area_um2,16754.8
+mcl_top,cell_area_um2,16731.1
 mcl_top,core_area_um2,305423
 mcl_top,die_area_um2,310219
 mcl_top,excepted_endpoints,382
 mcl_top,exceptions,13
-mcl_top,hold_slack_ns,0.008353
+mcl_top,hold_slack_ns,0.008247
 mcl_top,max_delays_ns,0.888
 mcl_top,period_ns,0.888
-mcl_top,power_mw,90.7487
-mcl_top,setup_slack_ns,0.029083
+mcl_top,power_mw,90.8343
+mcl_top,setup_slack_ns,0.029136
 mcl_top,synth_cells,94372
 mcl_top,timed_endpoints,59696
-mcl_top,wire_length_um,1.47114e+06
+mcl_top,wire_length_um,1.47065e+06
+mcl_top_eco,bench_chain_step_cycles,2
+mcl_top_eco,bench_latency_cycles,22
+mcl_top_eco,bench_lookups_per_kcycle,1000
+mcl_top_eco,cell_area_um2,16731.1
+mcl_top_eco,core_area_um2,305423
+mcl_top_eco,die_area_um2,310219
+mcl_top_eco,excepted_endpoints,382
+mcl_top_eco,exceptions,13
+mcl_top_eco,hold_slack_ns,0.008247
+mcl_top_eco,max_delays_ns,0.888
+mcl_top_eco,period_ns,0.888
+mcl_top_eco,power_mw,90.8344
+mcl_top_eco,setup_slack_ns,0.031277
+mcl_top_eco,synth_cells,94372
+mcl_top_eco,timed_endpoints,59696
+mcl_top_eco,wire_length_um,1.47065e+06
