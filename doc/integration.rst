@@ -198,7 +198,7 @@ ECO into ``build/handoff``:
        source, the same for the slice
      -
 
-The SDC files source the sign-off command's SDC helper
+The SDC files source the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets each port's
 delay against the mean clock arrival of the block's registers.
 
