@@ -37,7 +37,7 @@ check_result = if [ $(2) -eq 0 ]; then echo "$(1): 1 passed, 0 failed"; else ech
 # its inputs in in/. Exit 2 (no answer) fails like any other but 0.
 EQUIV_BUDGET ?= 1800
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBERTY = $(foreach vt,$(VT),$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+EQUIV_LIBERTY = $(foreach vt,$(VT) $(REPAIR_VT),$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
   INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   SEQ_$(vt)_SS_nldm_220123.lib)) $(EQUIV_LIB_DIR)/fakeram_256x64.lib
 comma := ,
@@ -66,8 +66,8 @@ endef
 # SCAN SHIFT
 # Arguments: check name, folder, netlists, testbench wrapper, options of
 # scripts/scan_bench.py. The kit's cell models come in the RVT flavour alone,
-# so the netlists' copies name the RVT twin of each LVT cell, which has the
-# same function. The kit's clock gates leave its sequential models, since
+# so the netlists' copies name the RVT twin of each LVT and SLVT cell, which
+# has the same function. The kit's clock gates leave its sequential models, since
 # sim/ holds the project's own.
 SIM_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS = $(addprefix $(SIM_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
@@ -78,7 +78,7 @@ SIM_MODELS = sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.sv
 define scan_check
 	@rm -rf $(2) && mkdir -p $(2)
 	@awk '/^module ICGx/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' $(SIM_SEQ_CELLS) > $(2)/seq_cells.v
-	@for netlist in $(3); do sed 's/_ASAP7_75t_L /_ASAP7_75t_R /' $$netlist > $(2)/$$(basename $$netlist); done
+	@for netlist in $(3); do sed 's/_ASAP7_75t_S\?L /_ASAP7_75t_R /' $$netlist > $(2)/$$(basename $$netlist); done
 	@python3 scripts/scan_bench.py $(5) --scope u_dut.u_design --plusargs $(2)/lengths.f --probes $(2)/scan_probes.svh
 	@status=0; $(SIM_RUN) -nospecify +incdir+$(2) $(SIM_CELLS) $(2)/seq_cells.v $(SIM_MODELS) \
 	  $(addprefix $(2)/,$(notdir $(3))) $(4) tests/scan/scan_tb.sv -f $(2)/lengths.f +check=$(1) \
