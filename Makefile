@@ -1,10 +1,33 @@
 include tools/tools.mk
 
+# SPEED GRADE
+# GRADE=1200 builds the 1.2 GHz grade beside release 1.0's 1.125 GHz one, in
+# a build folder of its own and with sign-off configurations of its own. The
+# period of each grade stands in constraints/mcl_grade.sdc, which every stage
+# reads. The grade's setup repair may also use SLVT cells (REPAIR_VT), and
+# its flow settings stand in flow/BLOCK/grade_1200.tcl. The SRAM power that
+# the design targets ask for keeps the specification's energy per access.
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
 BUILD := build
+CONFIG_SUFFIX :=
+PICTURE_TAG :=
+REPAIR_VT :=
+SRAM_MIN_MW := 2.5
+else ifeq ($(GRADE),1200)
+BUILD := build/1200
+CONFIG_SUFFIX := _1200
+PICTURE_TAG := -1200
+REPAIR_VT := SLVT
+SRAM_MIN_MW := 2.67
+else
+$(error GRADE is 1125 or 1200, not $(GRADE))
+endif
+
 BLOCKS := mcl_slice mcl_top
 STAGES := synth floorplan place cts route views
 VT ?= RVT LVT
-export FLOW_HOME THREADS VT
+export FLOW_HOME THREADS VT REPAIR_VT GRADE
 
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -24,8 +47,8 @@ mcl_top_RTL = rtl/mcl_pkg.sv $(sort $(filter-out rtl/mcl_pkg.sv,$(wildcard rtl/*
 mcl_top_BLACKBOXES = mcl_slice
 mcl_slice_RESETS = rst_n
 mcl_top_RESETS = rst_n reg_rst_n
-SDC_FILES = $(sort $(wildcard constraints/$*.*.sdc)) constraints/mcl_derates.sdc /opt/signoff/sdc.tcl
-FLOW_BASE = flow/common.tcl flow/checks.tcl
+SDC_FILES = $(sort $(wildcard constraints/$*.*.sdc)) constraints/mcl_grade.sdc constraints/mcl_derates.sdc /opt/signoff/sdc.tcl
+FLOW_BASE = flow/common.tcl flow/checks.tcl $(wildcard flow/$*/grade_$(GRADE).tcl)
 
 # STAGE INPUTS
 # A stage runs again when the contents of its inputs, the tools' versions or
@@ -38,7 +61,8 @@ place_inputs = $(BUILD)/$*/floorplan/$*.odb $(SDC_FILES) $(FLOW_BASE) flow/place
 cts_inputs = $(BUILD)/$*/place/$*.odb $(SDC_FILES) $(FLOW_BASE) flow/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl
 route_inputs = $(BUILD)/$*/cts/$*.odb $(SDC_FILES) $(FLOW_BASE) flow/route.tcl flow/$*/setup.tcl flow/$*/eco.tcl
 views_inputs = $(BUILD)/$*/route/$*.odb $(SDC_FILES) $(FLOW_BASE) flow/views.tcl flow/$*/setup.tcl
-stage_words = $(TOOL_VERSIONS) VT=$(VT) THREADS=$(THREADS) BLACKBOXES=$($*_BLACKBOXES) RESETS=$($*_RESETS)
+stage_words = $(TOOL_VERSIONS) GRADE=$(GRADE) VT=$(VT) REPAIR_VT=$(REPAIR_VT) THREADS=$(THREADS) \
+  BLACKBOXES=$($*_BLACKBOXES) RESETS=$($*_RESETS)
 
 # The sum file is rewritten only when it changes, so make sees its date move
 # only then.
@@ -133,7 +157,7 @@ $(foreach block,$(BLOCKS),clean-$(block)):
 # stays an empty cell. make views gathers the hand-off views of both levels.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-vt_tags = $(patsubst %VT,%,$(VT))
+vt_tags = $(patsubst %VT,%,$(VT) $(REPAIR_VT))
 FINAL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CELL_GDS = $(foreach tag,$(vt_tags),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -212,7 +236,7 @@ views: mcl_slice-eco mcl_top-eco
 	  views=$(BUILD)/$$block/eco_views; eco=$(BUILD)/$$block/eco; \
 	  cp $$eco/$$block.gds $$eco/$$block.v $$eco/$$block.spef $$views/$$block.lef $(HANDOFF)/ || exit 1; \
 	  for corner in SS TT FF; do cp $$views/$${block}_$$corner.lib $(HANDOFF)/ || exit 1; done; \
-	  cp constraints/$$block.*.sdc constraints/mcl_derates.sdc $(HANDOFF)/ || exit 1; \
+	  cp constraints/$$block.*.sdc constraints/mcl_grade.sdc constraints/mcl_derates.sdc $(HANDOFF)/ || exit 1; \
 	done
 	@ls $(HANDOFF)
 
@@ -261,8 +285,8 @@ ci-slice: equiv-slice scan-slice
 # power/instances.tsv and ir/. Timing runs one session for each corner and
 # mode, skew one for each corner in func, since shift uses the same tree.
 OWNCHECK := $(BUILD)/owncheck
-SIGNOFF_SLICE ?= $(BUILD)/signoff/mcl_slice_eco
-SIGNOFF_TOP ?= $(BUILD)/signoff/mcl_top_eco
+SIGNOFF_SLICE ?= $(BUILD)/signoff/mcl_slice$(CONFIG_SUFFIX)_eco
+SIGNOFF_TOP ?= $(BUILD)/signoff/mcl_top$(CONFIG_SUFFIX)_eco
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 flat_sessions = $(foreach mode,$(1),$(foreach corner,SS FF,$(corner):$(mode):constraints/mcl_top.$(mode).sdc:$(SIGNOFF_SLICE)/parasitics/$(corner).spef))
 .PHONY: flat-timing flat-skew design-targets flat-ir flat-timing-case flat-skew-case design-targets-case flat-ir-case
@@ -294,7 +318,7 @@ flat-skew:
 design-targets:
 	python3 scripts/check_targets.py --name $@ --slice-def $(SIGNOFF_SLICE)/layout/final.def \
 	  --top-def $(SIGNOFF_TOP)/layout/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_ECO_VIEWS)/mcl_slice.lef \
-	  --power $(SIGNOFF_SLICE)/power/instances.tsv
+	  --power $(SIGNOFF_SLICE)/power/instances.tsv --sram-min-mw $(SRAM_MIN_MW)
 
 flat-ir:
 	python3 scripts/flat_ir.py --name $@ --top $(SIGNOFF_TOP) --slice $(SIGNOFF_SLICE)
@@ -332,7 +356,7 @@ flat-skew-case:
 design-targets-case:
 	python3 scripts/check_targets.py --name design-targets --slice-def tests/cases/targets/bad_slice_layout.txt \
 	  --top-def tests/cases/targets/bad_top_layout.txt --lef $(TECH_LEF) $(CELL_LEFS) tests/cases/targets/bad_slice.lef \
-	  --power tests/cases/targets/bad_power.tsv
+	  --power tests/cases/targets/bad_power.tsv --sram-min-mw $(SRAM_MIN_MW)
 
 # The hand-written solver reports are copied under the names that sign-off
 # gives its own, ir/NET.log.
@@ -369,9 +393,17 @@ SIGNOFF ?= signoff
 CI := $(BUILD)/ci
 CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
-CI_STEPS := function-mcl_slice ci-slice early-mcl_slice early-mcl_top floorplan-mcl_slice floorplan-case check-cases
+CI_STEPS := function-mcl_slice ci-slice early-mcl_slice early-mcl_top floorplan-mcl_slice floorplan-case check-cases \
+  validate-grade
 CI_BACKGROUND := function-mcl_top
 .PHONY: ci $(CI_BACKGROUND) $(filter-out ci-slice check-cases,$(CI_STEPS))
+
+# The 1.2 GHz grade's configurations are read with their limits, and no
+# check runs.
+GRADE_CONFIGS := $(foreach level,mcl_slice mcl_top,signoff/$(level)_1200.toml signoff/$(level)_1200_eco.toml)
+validate-grade:
+	@for config in $(GRADE_CONFIGS); do echo "$$config: $$($(SIGNOFF) validate $$config 2>&1 | tail -1)"; \
+	  $(SIGNOFF) validate $$config > /dev/null 2>&1 || exit 1; done
 
 $(foreach block,$(BLOCKS),$(eval function-$(block): ; $$(SIGNOFF) run signoff/$(block).toml --only lock,design,bench,mutants,coverage -j 8 --out $$(CI)/function-$(block)))
 
@@ -420,10 +452,13 @@ signoff-mcl_slice_eco: mcl_slice-eco
 signoff-mcl_top: mcl_top-final
 signoff-mcl_top_eco: mcl_top-eco
 # SIGNOFF_RECORD=--record renews each run's figures in runs/signoff.csv,
-# which the record check holds later runs to.
+# which the record check holds later runs to. A grade's configurations add
+# its suffix to each level's name.
 SIGNOFF_RECORD ?=
+config_name = $(patsubst %_eco,%$(CONFIG_SUFFIX)_eco,$(filter %_eco,$(1)))$(patsubst %,%$(CONFIG_SUFFIX),$(filter-out %_eco,$(1)))
 $(addprefix signoff-,$(SIGNOFF_RUNS)):
-	$(SIGNOFF) run signoff/$(subst signoff-,,$@).toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(subst signoff-,,$@)
+	$(SIGNOFF) run signoff/$(call config_name,$(subst signoff-,,$@)).toml -j $(THREADS) $(SIGNOFF_RECORD) \
+	  --out $(BUILD)/signoff/$(call config_name,$(subst signoff-,,$@))
 
 signoff:
 	@passed=0; failed=0; \
@@ -451,18 +486,19 @@ endef
 
 maps:
 	@mkdir -p $(BUILD)/maps
-	$(call draw_maps,mcl_slice,mcl_slice)
-	$(call draw_maps,mcl_slice_eco,mcl_slice)
-	$(call draw_maps,mcl_top,mcl_top)
-	$(call draw_maps,mcl_top_eco,mcl_top)
+	$(call draw_maps,$(call config_name,mcl_slice),mcl_slice)
+	$(call draw_maps,$(call config_name,mcl_slice_eco),mcl_slice)
+	$(call draw_maps,$(call config_name,mcl_top),mcl_top)
+	$(call draw_maps,$(call config_name,mcl_top_eco),mcl_top)
 
 # The committed pictures in runs/pictures: each level's layout after the ECO with its
-# colours reduced, and the maps as drawn.
+# colours reduced, and the maps as drawn. A grade's names carry its tag.
 pictures: maps
 	@for block in $(BLOCKS); do \
-	  python3 scripts/reduce_png.py $(BUILD)/$$block/eco/$$block.png runs/pictures/$$block-final.png || exit 1; \
+	  name=$$block$(PICTURE_TAG); config=$$block$(CONFIG_SUFFIX); \
+	  python3 scripts/reduce_png.py $(BUILD)/$$block/eco/$$block.png runs/pictures/$$name-final.png || exit 1; \
 	  for map in ir_vdd ir_vss power; do \
-	    cp $(BUILD)/maps/$${block}_$$map.png runs/pictures/$$block-$$map.png; \
-	    cp $(BUILD)/maps/$${block}_eco_$$map.png runs/pictures/$$block-eco-$$map.png; \
+	    cp $(BUILD)/maps/$${config}_$$map.png runs/pictures/$$name-$$map.png || exit 1; \
+	    cp $(BUILD)/maps/$${config}_eco_$$map.png runs/pictures/$$name-eco-$$map.png || exit 1; \
 	  done; \
 	done

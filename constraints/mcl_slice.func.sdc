@@ -1,5 +1,8 @@
+set here [file dirname [info script]]
+source [file join $here mcl_grade.sdc]
+
 # CORE CLOCK
-create_clock -name clk -period 888 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -13,7 +16,6 @@ if {![info exists ::mcl_views]} {
 # Functional mode: scan shift is off.
 set_case_analysis 0 [get_ports scan_en]
 
-set here [file dirname [info script]]
 source [file join $here mcl_slice.ports.sdc]
 source [file join $here mcl_derates.sdc]
 source [file join $here mcl_slice.sram.sdc]

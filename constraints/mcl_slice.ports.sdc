@@ -1,10 +1,10 @@
 # SLICE PORTS
 # Every slice port is registered inside the slice, and the register at the
 # other end stands in the top up to about 450 um away. The wire gets 60% of
-# the core period at the slice pins: 0.6 x 888 ps = 533 ps in and out. That
-# leaves 888 - 533 - 27 = 328 ps inside the slice for a pin buffer and the
-# register, which is ample.
-set port_budget 533
+# the core period at the slice pins, in and out: 533 ps at 888 ps, 500 ps at
+# 833 ps. That leaves 328 ps or 306 ps inside the slice for a pin buffer and
+# the register, which is ample.
+set port_budget [expr {round(0.6 * $core_period)}]
 
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]

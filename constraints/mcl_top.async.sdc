@@ -6,11 +6,11 @@ set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 
 # The core reset is asynchronous: bounded to one core period, as every
 # asynchronous input is.
-set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The core reset has no hold check, since its release is synchronized.
 set_false_path -hold -from [get_ports rst_n]
 # The register port reset is asynchronous: bounded to one core period.
-set_max_delay 888 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # The register port reset has no hold check, since its release is synchronized.
 set_false_path -hold -from [get_ports reg_rst_n]
 
@@ -19,9 +19,9 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # through a synchronizer and the core samples the held command under it; the
 # acknowledge and abort come back the same way.
 # Core to register clock: bounded to one core period.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Register to core clock: bounded to one core period.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Core to register clock: no hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Register to core clock: no hold check between asynchronous clocks.

@@ -1,5 +1,8 @@
+set here [file dirname [info script]]
+source [file join $here mcl_grade.sdc]
+
 # CORE CLOCK
-create_clock -name clk -period 888 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -18,7 +21,6 @@ set_case_analysis 0 [get_ports scan_en]
 # Functional mode: the resets go through their synchronizers.
 set_case_analysis 0 [get_ports test_mode]
 
-set here [file dirname [info script]]
 source [file join $here mcl_top.ports.sdc]
 source [file join $here mcl_top.async.sdc]
 source [file join $here mcl_derates.sdc]

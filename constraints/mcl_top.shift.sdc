@@ -1,3 +1,6 @@
+set here [file dirname [info script]]
+source [file join $here mcl_grade.sdc]
+
 # CORE CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -18,7 +21,6 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the tester drives the resets past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
-set here [file dirname [info script]]
 source [file join $here mcl_top.ports.sdc]
 source [file join $here mcl_top.async.sdc]
 source [file join $here mcl_derates.sdc]

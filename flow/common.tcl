@@ -4,6 +4,8 @@ set lib_dir $platform/lib/NLDM
 set block $::env(BLOCK)
 set build $::env(BUILD_DIR)
 set flavours [expr {[info exists ::env(VT)] ? $::env(VT) : "RVT LVT"}]
+set repair_flavours [expr {[info exists ::env(REPAIR_VT)] ? $::env(REPAIR_VT) : ""}]
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1125}]
 set flow_dir [file dirname [file normalize [info script]]]
 set scripts_dir [file join [file dirname $flow_dir] scripts]
 
@@ -13,9 +15,9 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # Each corner reads every flavour of the cells. The SRAM has a typical view
 # only, which each corner takes with the 10% derate of the constraints.
 proc liberty_files {corner} {
-  global lib_dir flavours
+  global lib_dir
   set files {}
-  foreach vt $flavours {
+  foreach vt [all_flavours] {
     foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
       lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
     }
@@ -35,28 +37,69 @@ proc read_libraries {corners} {
 }
 
 proc read_physical {} {
-  global platform flavours
+  global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt $flavours {
+  foreach vt [all_flavours] {
     set tag [string map {SLVT SL LVT L RVT R} $vt]
     read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
   }
   read_lef $platform/lef/fakeram_256x64.lef
 }
 
+proc all_flavours {} {
+  concat $::flavours $::repair_flavours
+}
+
 # CELLS
 # No flop without a scan twin, no clock gate or scan cell from repair, and
 # none of the platform's cells that crowd the routes.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
 proc set_cell_rules {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG*}
+  set_dont_use $::barred_cells
+  foreach cell [repair_cells] {
+    set_dont_use $cell
+  }
+}
+
+# The repair flavours' cells outside the barred ones. Setup repair alone may
+# use them, so that they land on failing paths only, and never in port
+# buffers, design repair, the clock tree or hold buffers.
+proc repair_cells {} {
+  set cells {}
+  foreach vt $::repair_flavours {
+    set tag [string map {SLVT SL LVT L RVT R} $vt]
+    foreach cell [get_lib_cells -quiet *_ASAP7_75t_$tag] {
+      set name [get_name $cell]
+      set barred 0
+      foreach pattern $::barred_cells {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
+proc repair_setup {args} {
+  set cells [repair_cells]
+  foreach cell $cells {
+    unset_dont_use $cell
+  }
+  repair_timing -setup {*}$args
+  foreach cell $cells {
+    set_dont_use $cell
+  }
 }
 
 # Fillers and decaps of every flavour, so that each gap can take the implant
 # of its neighbours.
 proc filler_cells {} {
-  global flavours
   set cells {}
-  foreach vt $flavours {
+  foreach vt [all_flavours] {
     set tag [string map {SLVT SL LVT L RVT R} $vt]
     foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
       lappend cells ${name}_ASAP7_75t_$tag

@@ -19,7 +19,7 @@ read_constraints
 
 # REPAIR
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -22,7 +22,7 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_setup
 detailed_placement
 optimize_mirroring
 check_placement

@@ -10,7 +10,7 @@ file mkdir $build/route
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $build/route/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -15,7 +15,6 @@ UTILIZATION_BAND = (0.50, 0.56)
 CHANNEL_MAX = 12.0
 TRACK_USE = 0.75
 SLVT_MAX = 0.25
-SRAM_POWER_MIN_MW = 2.5
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
@@ -203,7 +202,7 @@ def check_slvt(report, level, slvt, cells):
 
 # SRAM POWER
 # The SRAM has a typical view only, so its power is an estimate.
-def check_sram_power(report, path):
+def check_sram_power(report, path, least_mw):
     with open(path, newline="") as table:
         rows = list(csv.DictReader(table, delimiter="\t"))
     srams = [row for row in rows if SRAM_MASTER.match(row.get("cell") or "")]
@@ -211,8 +210,8 @@ def check_sram_power(report, path):
         raise ValueError(f"no SRAM in {path}")
     for row in sorted(srams, key=lambda row: row["instance"]):
         power = 1000 * float(row["total_w"])
-        report.check(f"SRAM power {row['instance']}", power >= SRAM_POWER_MIN_MW,
-                     f"{power:.2f} mW in the virus run, at least {SRAM_POWER_MIN_MW} mW (estimate from the typical view)")
+        report.check(f"SRAM power {row['instance']}", power >= least_mw,
+                     f"{power:.2f} mW in the virus run, at least {least_mw} mW (estimate from the typical view)")
 
 
 def main():
@@ -222,6 +221,8 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--power", required=True, help="the slice's instance power table")
+    parser.add_argument("--sram-min-mw", type=float, required=True,
+                        help="the least power of an SRAM accessed every cycle at the grade's clock")
     args = parser.parse_args()
 
     report = Report(args.name)
@@ -261,7 +262,7 @@ def main():
 
     if "slice" in layouts:
         group("SLVT share", slvt)
-    group("SRAM power", lambda: check_sram_power(report, args.power))
+    group("SRAM power", lambda: check_sram_power(report, args.power, args.sram_min_mw))
 
     print(f"{report.name}: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

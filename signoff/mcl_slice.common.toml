@@ -4,14 +4,6 @@ design = "designs/mcl_slice.json"
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/mcl_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mcl_slice.shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -21,19 +13,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 mode = "func"
 
-# Slice pins: the wire from the corner takes 60% of the period, as derived in the flow's port constraints
+# Clock driver
 [[timing.port]]
 name = "clk"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["fq_*", "xq_*", "fr_*", "xr_*", "rst_n", "scan_*"]
-modes = ["func", "shift"]
-input_ns = [0.0, 0.533]
-output_ns = [0.0, 0.533]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
 
 # Coverage: state codes that no input reaches
 [[coverage.exclude]]

@@ -1,4 +1,4 @@
-include = ["signoff/mcl_slice.limits.toml", "signoff/mcl_slice.common.toml"]
+include = ["signoff/mcl_slice.limits.toml", "signoff/mcl_slice.grade.toml", "signoff/mcl_slice.common.toml"]
 
 [files]
 synth = "build/mcl_slice/synth/mcl_slice.v"

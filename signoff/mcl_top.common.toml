@@ -5,14 +5,6 @@ patience = 4                        # 94,000 cells and eight slices: every tool 
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/mcl_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mcl_top.shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "mcl_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -61,16 +53,16 @@ load_ff = 4
 [[timing.port]]
 name = ["scan_in[7]", "scan_out[7]"]
 modes = ["func"]
-input_ns = [0.0, 1.6]
-output_ns = [0.0, 1.6]
+input_pct = [0, 40]
+output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+input_pct = [0, 40]
+output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

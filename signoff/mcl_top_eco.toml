@@ -1,4 +1,4 @@
-include = ["signoff/mcl_top.limits.toml", "signoff/mcl_top.sources.toml", "signoff/mcl_top.common.toml"]
+include = ["signoff/mcl_top.limits.toml", "signoff/mcl_top.sources.toml", "signoff/mcl_top.grade.toml", "signoff/mcl_top.common.toml"]
 
 [files]
 synth = "build/mcl_top/synth/mcl_top.v"

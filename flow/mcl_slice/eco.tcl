@@ -4,7 +4,7 @@
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
+repair_setup
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/route/drc_eco.rpt -bottom_routing_layer M2 -top_routing_layer M6

@@ -35,3 +35,9 @@ set scan_chains {
 set sram_clock_pin clk
 set hold_margin 5
 
+# SPEED GRADE
+# A faster grade's own settings, where they differ from those above
+set grade_settings [file join $flow_dir $block grade_$grade.tcl]
+if {[file exists $grade_settings]} {
+  source $grade_settings
+}

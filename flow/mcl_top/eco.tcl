@@ -14,7 +14,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
+repair_setup
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/route/drc_eco.rpt -bottom_routing_layer M2 -top_routing_layer M7

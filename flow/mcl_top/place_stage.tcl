@@ -29,7 +29,7 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+repair_setup -setup_margin $setup_margin -sequence $setup_moves
 detailed_placement
 optimize_mirroring
 check_placement

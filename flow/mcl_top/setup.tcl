@@ -48,9 +48,18 @@ set place_density 0.70
 # Repair keeps 5% of the period in hand, since global routes read the
 # crossbar's repeater chains up to 45 ps slower than the placement estimate.
 set setup_margin 44
+# The placement's repair keeps the logic as synthesis built it.
+set setup_moves "unbuffer,sizeup,swap,buffer,clone,split"
 
 # SCAN
 set core_chains {0 1 2 3 4 5 6}
 set port_chain 7
 set slice_chain_count 4
 set slice_chain_file [expr {[info exists ::env(SLICE_CHAINS)] ? $::env(SLICE_CHAINS) : "build/mcl_slice/place/scan_chains.tsv"}]
+
+# SPEED GRADE
+# A faster grade's own settings, where they differ from those above
+set grade_settings [file join $flow_dir $block grade_$grade.tcl]
+if {[file exists $grade_settings]} {
+  source $grade_settings
+}

@@ -1,0 +1,9 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/mcl_top.func.sdc"]
+vars = { GRADE = "1200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcl_top.shift.sdc"]
+vars = { GRADE = "1200" }
