@@ -84,6 +84,31 @@ proc repair_cells {} {
   return $cells
 }
 
+# CLOCK GATES
+# A gate's enable is checked against the gate's own clock, a subtree ahead of
+# its registers. Once the tree stands, each gate whose enable misses the
+# setup margin takes its twin of the first repair flavour, whose setup time
+# is shorter. Without repair flavours nothing changes.
+proc swap_late_gates {margin} {
+  if {![llength $::repair_flavours]} {
+    return
+  }
+  set tag [string map {SLVT SL LVT L RVT R} [lindex $::repair_flavours 0]]
+  set gates [get_cells -filter "ref_name =~ ICGx*" *]
+  set swapped 0
+  foreach gate $gates {
+    set slack [get_property [get_pins -of_objects $gate -filter "name == ENA"] slack_max]
+    set master [get_property $gate ref_name]
+    regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$tag twin
+    if {$slack < $margin && $twin ne $master} {
+      puts [format "Clock gate %s: enable slack %.1f ps, %s to %s" [get_full_name $gate] $slack $master $twin]
+      replace_cell $gate $twin
+      incr swapped
+    }
+  }
+  puts "Clock gates: $swapped of [llength $gates] take their $tag twin"
+}
+
 proc repair_setup {args} {
   set cells [repair_cells]
   foreach cell $cells {

@@ -15,14 +15,18 @@ foreach inst [$design getInsts] {
 }
 
 # REGISTER TREES
-# RVT buffers and clock wires priced as on M5, as in the slice. Both clocks'
+# Clock wires priced as on M5, as in the slice. Both clocks'
 # registers stand in the corner and along the arms' inner edges, and reg_clk
 # reaches only the register port in the corner.
 set_wire_rc -clock -layer M5
+foreach cell [concat $tree_root_buffer $tree_buffers] {
+  unset_dont_use [get_lib_cells $cell]
+}
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -root_buf $tree_root_buffer \
+  -buf_list $tree_buffers \
   -max_skew 20
+set_cell_rules
 
 # The stock root is the one cell that the clock port drives. The port also
 # drives the arm trunks, and the stock root is fed through a delay line.
@@ -140,16 +144,16 @@ puts [format "Trunks: west line x %.1f, south line y %.1f, split at (%.1f, %.1f)
 
 set trunk_cells {}
 set trunk_nets {}
-set net [clock_buffer clock_trunk_root BUFx24_ASAP7_75t_R $root_point $port_net]
-set split_net [clock_buffer clock_trunk_split BUFx24_ASAP7_75t_R $split_point $net]
+set net [clock_buffer clock_trunk_root [dict get $trunk_buffers root] $root_point $port_net]
+set split_net [clock_buffer clock_trunk_split [dict get $trunk_buffers split] $split_point $net]
 foreach arm {west south} {
-  set net [clock_buffer clock_${arm}_head BUFx16f_ASAP7_75t_R [set ${arm}_head] $split_net]
-  set middle_net [clock_buffer clock_${arm}_middle BUFx16f_ASAP7_75t_R [set ${arm}_middle] $net]
+  set net [clock_buffer clock_${arm}_head [dict get $trunk_buffers arm] [set ${arm}_head] $split_net]
+  set middle_net [clock_buffer clock_${arm}_middle [dict get $trunk_buffers arm] [set ${arm}_middle] $net]
   foreach branch [set ${arm}_branches] side {0 1} {
-    set branch_net [clock_buffer clock_${arm}_branch$side BUFx16f_ASAP7_75t_R $branch $middle_net]
+    set branch_net [clock_buffer clock_${arm}_branch$side [dict get $trunk_buffers arm] $branch $middle_net]
     foreach item [lrange [set $arm] [expr {2 * $side}] [expr {2 * $side + 1}]] {
       lassign $item inst x y
-      set leaf_net [clock_buffer clock_leaf_[$inst getName] BUFx8_ASAP7_75t_R [list $x $y] $branch_net]
+      set leaf_net [clock_buffer clock_leaf_[$inst getName] [dict get $trunk_buffers leaf] [list $x $y] $branch_net]
       [$inst findITerm clk] connect $leaf_net
     }
   }
@@ -209,11 +213,11 @@ proc delay_line {stages loop} {
 
   set net $port_net
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set net [delay_cell BUFx4_ASAP7_75t_R clock_delay$stage $root_point $net]
+    set net [delay_cell [dict get $::trunk_buffers stage] clock_delay$stage $root_point $net]
   }
   if {$loop > 0} {
-    set net [delay_cell BUFx24_ASAP7_75t_R clock_delay_out $root_point $net]
-    set net [delay_cell BUFx24_ASAP7_75t_R clock_delay_back [loop_point $loop] $net]
+    set net [delay_cell [dict get $::trunk_buffers loop] clock_delay_out $root_point $net]
+    set net [delay_cell [dict get $::trunk_buffers loop] clock_delay_back [loop_point $loop] $net]
   }
   $root_input connect $net
 }

@@ -6,11 +6,16 @@
 # takes the size that gives the smallest worst figure over both corners, the
 # worse of the slice pins' spread and the top's registers' distance from the
 # slices' arrival.
-set trim_sizes {
-  leaf   {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-  branch {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-  delay  {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-  loop   {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# The sizes keep the trunk's flavour.
+regexp {_ASAP7_75t_([A-Z]+)$} [dict get $trunk_buffers root] -> trunk_tag
+set trim_sizes {}
+foreach {kind sizes} {
+  leaf   {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+  branch {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  delay  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx12f}
+  loop   {BUFx12f BUFx16f BUFx24}
+} {
+  dict set trim_sizes $kind [lmap size $sizes {string cat $size _ASAP7_75t_ $trunk_tag}]
 }
 set trim_step 5
 

@@ -18,6 +18,7 @@ read_constraints
 # Five ps of hold are kept in hand, as in the slice.
 set hold_margin 5
 estimate_parasitics -placement
+swap_late_gates $setup_margin
 repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -6,3 +6,20 @@ set setup_margin 42
 # placement with RVT and LVT cells alone, so the placement's repair may also
 # swap the cells of failing paths to SLVT.
 set setup_moves "unbuffer,sizeup,swap,vt_swap,buffer,clone,split"
+
+# CLOCK TREE
+# SLVT buffers in the registers' trees, the arm trunks and the delay line
+# shorten the insertion from 644 to 512 ps at SS, which takes 55 ps of OCV
+# off the worst paths at the tree stage, and keep the registers within
+# 34 ps of the slices at both corners before the route stage's trim
+# (runs/grade-clock.rst).
+set tree_root_buffer BUFx12_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set trunk_buffers {
+  root BUFx24_ASAP7_75t_SL
+  split BUFx24_ASAP7_75t_SL
+  arm BUFx16f_ASAP7_75t_SL
+  leaf BUFx8_ASAP7_75t_SL
+  stage BUFx4_ASAP7_75t_SL
+  loop BUFx24_ASAP7_75t_SL
+}

@@ -7,7 +7,9 @@
 # of its feed points and at both ends, and tied to every M8 VSS strap that
 # they cross by the grid's own via array. Where the die's edge leaves less
 # room, fewer stripes are added. The sizes follow from the currents of the
-# first sign-off run (doc/plan.rst, IR ECO).
+# first sign-off run (doc/plan.rst, IR ECO). The rails of eco_rails are
+# widened so, each toward its side: VSS to the east, and at the faster grade
+# VDD to the west too, into the gap between two columns.
 set design [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
@@ -17,7 +19,6 @@ set m9 [$tech findLayer M9]
 set strap_width 4.0
 set strap_gap 2.0
 set strap_count 3
-set hot_spot_net VSS
 set hot_spot_box {0.0 525.0 151.2 574.02}     ;# north of the west arm's last bump row, in um
 set edge_margin 2.0
 
@@ -32,108 +33,130 @@ proc inside {x y box} {
 }
 
 # STRIPES, STRAPS AND SOURCES OF THE NET
-set net [$design findNet $hot_spot_net]
-set stripes {}
-set straps {}
-set via8 ""
-foreach swire [$net getSWires] {
-  foreach box [$swire getWires] {
-    if {[$box isVia]} {
-      if {$via8 eq "" && [[[$box getBlockVia] getBottomLayer] getName] eq "M8"} {
-        set via8 [$box getBlockVia]
+proc widen_rail {rail side} {
+  global design dbu m8 m9 strap_width strap_gap strap_count edge_margin
+  set net [$design findNet $rail]
+  set stripes {}
+  set straps {}
+  set via8 ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        if {$via8 eq "" && [[[$box getBlockVia] getBottomLayer] getName] eq "M8"} {
+          set via8 [$box getBlockVia]
+        }
+        continue
       }
-      continue
-    }
-    set layer [[$box getTechLayer] getName]
-    set x0 [expr {double([$box xMin]) / $dbu}]
-    set y0 [expr {double([$box yMin]) / $dbu}]
-    set x1 [expr {double([$box xMax]) / $dbu}]
-    set y1 [expr {double([$box yMax]) / $dbu}]
-    if {$layer eq "M9" && $y1 - $y0 > $x1 - $x0} {
-      lappend stripes [list $x0 $y0 $x1 $y1]
-    } elseif {$layer eq "M8" && $x1 - $x0 > $y1 - $y0} {
-      lappend straps [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-if {$via8 eq ""} {
-  error "no M8 to M9 via on $hot_spot_net"
-}
-set via_box [$via8 getBBox]
-puts [format "M8 to M9 via %s, %.3f x %.3f um" [$via8 getName] \
-  [expr {double([$via_box getDX]) / $dbu}] [expr {double([$via_box getDY]) / $dbu}]]
-
-# The feed points of the net are the bumps' centres on its stripes.
-set file [open $::env(SUPPLY_SOURCES)]
-set sources {}
-foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
-  lassign [split $line \t] layer x y source_net
-  if {$source_net eq $hot_spot_net} {
-    lappend sources [list $x $y]
-  }
-}
-close $file
-
-# NEW STRIPES
-set core [$design getCoreArea]
-set core_right [expr {double([$core xMax]) / $dbu}]
-set west_right 0.0
-foreach row [$design getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] > 200.0 * $dbu} {
-    set west_right [expr {max($west_right, double([$box xMax]) / $dbu)}]
-  }
-}
-set wire [odb::dbSWire_create $net ROUTED]
-set added_stripes 0
-set added_vias 0
-set added_bars 0
-foreach stripe $stripes {
-  lassign $stripe x0 y0 x1 y1
-  set feeds {}
-  foreach source $sources {
-    lassign $source x y
-    if {$x >= $x0 - 0.01 && $x <= $x1 + 0.01 && $y >= $y0 && $y <= $y1} {
-      lappend feeds $y
+      set layer [[$box getTechLayer] getName]
+      set x0 [expr {double([$box xMin]) / $dbu}]
+      set y0 [expr {double([$box yMin]) / $dbu}]
+      set x1 [expr {double([$box xMax]) / $dbu}]
+      set y1 [expr {double([$box yMax]) / $dbu}]
+      if {$layer eq "M9" && $y1 - $y0 > $x1 - $x0} {
+        lappend stripes [list $x0 $y0 $x1 $y1]
+      } elseif {$layer eq "M8" && $x1 - $x0 > $y1 - $y0} {
+        lappend straps [list $x0 $y0 $x1 $y1]
+      }
     }
   }
-  if {$feeds eq ""} continue
+  if {$via8 eq ""} {
+    error "no M8 to M9 via on $rail"
+  }
+  set via_box [$via8 getBBox]
+  puts [format "M8 to M9 via %s, %.3f x %.3f um" [$via8 getName] \
+    [expr {double([$via_box getDX]) / $dbu}] [expr {double([$via_box getDY]) / $dbu}]]
 
-  # The stripes stay inside the rows: in the west arm, short of its inner
-  # edge.
-  set limit [expr {$y1 > 200.0 ? $west_right - $edge_margin : $core_right - $edge_margin}]
-  set count [expr {min($strap_count, int(($limit - $x1) / ($strap_width + $strap_gap)))}]
-  if {$count < 1} continue
-  set right $x1
-  for {set index 1} {$index <= $count} {incr index} {
-    set left [expr {$x1 + $strap_gap + ($index - 1) * ($strap_width + $strap_gap)}]
-    set right [expr {$left + $strap_width}]
-    odb::dbSBox_create $wire $m9 [um $left] [um $y0] [um $right] [um $y1] STRIPE
-    incr added_stripes
-    set x [expr {($left + $right) / 2}]
-    foreach strap $straps {
-      lassign $strap sx0 sy0 sx1 sy1
-      set y [expr {($sy0 + $sy1) / 2}]
-      if {$y < $y0 + 0.8 || $y > $y1 - 0.8 || $x < $sx0 || $x > $sx1} continue
-      odb::dbSBox_create $wire $via8 [um $x] [um $y] STRIPE
-      incr added_vias
+  # The feed points of the net are the bumps' centres on its stripes.
+  set file [open $::env(SUPPLY_SOURCES)]
+  set sources {}
+  foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
+    lassign [split $line \t] layer x y source_net
+    if {$source_net eq $rail} {
+      lappend sources [list $x $y]
     }
   }
+  close $file
 
-  # Bars at each feed point and at both ends join the new stripes to the
-  # bump's own stripe.
-  set bars [list $y0 [expr {$y1 - $strap_width}]]
-  foreach feed $feeds {
-    lappend bars [expr {$feed - $strap_width / 2}]
+  # NEW STRIPES
+  set core [$design getCoreArea]
+  set core_left [expr {double([$core xMin]) / $dbu}]
+  set core_right [expr {double([$core xMax]) / $dbu}]
+  set west_right 0.0
+  foreach row [$design getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] > 200.0 * $dbu} {
+      set west_right [expr {max($west_right, double([$box xMax]) / $dbu)}]
+    }
   }
-  foreach bottom $bars {
-    odb::dbSBox_create $wire $m9 [um $x0] [um $bottom] [um $right] [um [expr {$bottom + $strap_width}]] STRIPE
-    incr added_bars
+  set wire [odb::dbSWire_create $net ROUTED]
+  set added_stripes 0
+  set added_vias 0
+  set added_bars 0
+  foreach stripe $stripes {
+    lassign $stripe x0 y0 x1 y1
+    set feeds {}
+    foreach source $sources {
+      lassign $source x y
+      if {$x >= $x0 - 0.01 && $x <= $x1 + 0.01 && $y >= $y0 && $y <= $y1} {
+        lappend feeds $y
+      }
+    }
+    if {$feeds eq ""} continue
+
+    # The stripes stay inside the rows: in the west arm, short of its inner
+    # edge.
+    if {$side eq "east"} {
+      set limit [expr {$y1 > 200.0 ? $west_right - $edge_margin : $core_right - $edge_margin}]
+      set room [expr {$limit - $x1}]
+    } else {
+      set room [expr {$x0 - $core_left - $edge_margin}]
+    }
+    set count [expr {min($strap_count, int($room / ($strap_width + $strap_gap)))}]
+    if {$count < 1} continue
+    set bar_left $x0
+    set bar_right $x1
+    for {set index 1} {$index <= $count} {incr index} {
+      set offset [expr {$strap_gap + ($index - 1) * ($strap_width + $strap_gap)}]
+      if {$side eq "east"} {
+        set left [expr {$x1 + $offset}]
+        set right [expr {$left + $strap_width}]
+        set bar_right $right
+      } else {
+        set right [expr {$x0 - $offset}]
+        set left [expr {$right - $strap_width}]
+        set bar_left $left
+      }
+      odb::dbSBox_create $wire $m9 [um $left] [um $y0] [um $right] [um $y1] STRIPE
+      incr added_stripes
+      set x [expr {($left + $right) / 2}]
+      foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        set y [expr {($sy0 + $sy1) / 2}]
+        if {$y < $y0 + 0.8 || $y > $y1 - 0.8 || $x < $sx0 || $x > $sx1} continue
+        odb::dbSBox_create $wire $via8 [um $x] [um $y] STRIPE
+        incr added_vias
+      }
+    }
+
+    # Bars at each feed point and at both ends join the new stripes to the
+    # bump's own stripe.
+    set bars [list $y0 [expr {$y1 - $strap_width}]]
+    foreach feed $feeds {
+      lappend bars [expr {$feed - $strap_width / 2}]
+    }
+    foreach bottom $bars {
+      odb::dbSBox_create $wire $m9 [um $bar_left] [um $bottom] [um $bar_right] [um [expr {$bottom + $strap_width}]] STRIPE
+      incr added_bars
+    }
+    puts [format "Stripe at x %.1f: %d feed points, %d stripes of %.1f um to x %.1f, y %.1f to %.1f" \
+      [expr {($x0 + $x1) / 2}] [llength $feeds] $count $strap_width [expr {$side eq "east" ? $bar_right : $bar_left}] $y0 $y1]
   }
-  puts [format "Stripe at x %.1f: %d feed points, %d stripes of %.1f um to x %.1f, y %.1f to %.1f" \
-    [expr {($x0 + $x1) / 2}] [llength $feeds] $count $strap_width $right $y0 $y1]
+  puts "IR ECO: $added_stripes M9 stripes, $added_bars M9 bars and $added_vias M8 to M9 vias added on $rail"
 }
-puts "IR ECO: $added_stripes M9 stripes, $added_bars M9 bars and $added_vias M8 to M9 vias added on $hot_spot_net"
+
+foreach {rail side} $eco_rails {
+  widen_rail $rail $side
+}
 
 # CLOCK BUFFERS IN THE HOT SPOT
 # Clock buffers that cluster in the worst spot would be moved apart. The

@@ -51,6 +51,23 @@ set setup_margin 44
 # The placement's repair keeps the logic as synthesis built it.
 set setup_moves "unbuffer,sizeup,swap,buffer,clone,split"
 
+# CLOCK TREE
+# RVT buffers for the registers' trees, the arm trunks and the delay line
+set tree_root_buffer BUFx12_ASAP7_75t_R
+set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set trunk_buffers {
+  root BUFx24_ASAP7_75t_R
+  split BUFx24_ASAP7_75t_R
+  arm BUFx16f_ASAP7_75t_R
+  leaf BUFx8_ASAP7_75t_R
+  stage BUFx4_ASAP7_75t_R
+  loop BUFx24_ASAP7_75t_R
+}
+
+# IR ECO
+# Rails that the ECO widens, with the side that takes the new stripes
+set eco_rails {VSS east}
+
 # SCAN
 set core_chains {0 1 2 3 4 5 6}
 set port_chain 7
