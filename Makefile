@@ -39,6 +39,7 @@ help:
 	@echo "make mcl_slice-picture      picture of a stage (STAGE=place)"
 	@echo "make ci-slice               CI path: synthesis, floorplan, placement and their checks"
 	@echo "make top                    synthesis of the top, with the slice as a black box"
+	@echo "make signoff [GRADE=1200]   both levels to GDS and sign-off, release 1.0 or the 1.2 GHz grade"
 	@echo "make clean-BLOCK            remove a block's build"
 
 # DESIGN FILES
@@ -287,6 +288,8 @@ ci-slice: equiv-slice scan-slice
 OWNCHECK := $(BUILD)/owncheck
 SIGNOFF_SLICE ?= $(BUILD)/signoff/mcl_slice$(CONFIG_SUFFIX)_eco
 SIGNOFF_TOP ?= $(BUILD)/signoff/mcl_top$(CONFIG_SUFFIX)_eco
+POWER_SLICE ?= $(BUILD)/signoff/$(call power_run,mcl_slice_eco)
+POWER_TOP ?= $(BUILD)/signoff/$(call power_run,mcl_top_eco)
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 flat_sessions = $(foreach mode,$(1),$(foreach corner,SS FF,$(corner):$(mode):constraints/mcl_top.$(mode).sdc:$(SIGNOFF_SLICE)/parasitics/$(corner).spef))
 .PHONY: flat-timing flat-skew design-targets flat-ir flat-timing-case flat-skew-case design-targets-case flat-ir-case
@@ -318,10 +321,10 @@ flat-skew:
 design-targets:
 	python3 scripts/check_targets.py --name $@ --slice-def $(SIGNOFF_SLICE)/layout/final.def \
 	  --top-def $(SIGNOFF_TOP)/layout/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_ECO_VIEWS)/mcl_slice.lef \
-	  --power $(SIGNOFF_SLICE)/power/instances.tsv --sram-min-mw $(SRAM_MIN_MW)
+	  --power $(POWER_SLICE)/power/instances.tsv --sram-min-mw $(SRAM_MIN_MW)
 
 flat-ir:
-	python3 scripts/flat_ir.py --name $@ --top $(SIGNOFF_TOP) --slice $(SIGNOFF_SLICE)
+	python3 scripts/flat_ir.py --name $@ --top $(POWER_TOP) --slice $(POWER_SLICE)
 
 # BAD INPUTS
 equiv-slice-case: $(BUILD)/mcl_slice/place/done
@@ -399,9 +402,20 @@ CI_BACKGROUND := function-mcl_top
 .PHONY: ci $(CI_BACKGROUND) $(filter-out ci-slice check-cases,$(CI_STEPS))
 
 # The 1.2 GHz grade's configurations are read with their limits, and no
-# check runs.
+# check runs. Its design descriptions are written by scripts/grade_design.py
+# from release 1.0's (make grade-designs) and must equal what it writes now.
 GRADE_CONFIGS := $(foreach level,mcl_slice mcl_top,signoff/$(level)_1200.toml signoff/$(level)_1200_eco.toml)
+grade_design = python3 scripts/grade_design.py --design designs/$(1).json --grades constraints/mcl_grade.sdc \
+  --grade 1200 --out $(2)
+.PHONY: grade-designs validate-grade
+grade-designs:
+	$(foreach level,$(BLOCKS),$(call grade_design,$(level),designs/$(level)_1200.json) &&) true
+
 validate-grade:
+	@mkdir -p $(CI)
+	@for level in $(BLOCKS); do $(call grade_design,$$level,$(CI)/$${level}_1200.json) || exit 1; \
+	  cmp -s $(CI)/$${level}_1200.json designs/$${level}_1200.json || { echo "designs/$${level}_1200.json \
+	  differs from what scripts/grade_design.py writes: run make grade-designs"; exit 1; }; done
 	@for config in $(GRADE_CONFIGS); do echo "$$config: $$($(SIGNOFF) validate $$config 2>&1 | tail -1)"; \
 	  $(SIGNOFF) validate $$config > /dev/null 2>&1 || exit 1; done
 
@@ -442,9 +456,33 @@ ci:
 # sign-off command on each level before and after its ECO (the slice first,
 # since the top's runs read the slice's verdicts), then the own checks on
 # the layouts after the ECO. Every step runs, and the last line counts them.
-SIGNOFF_STEPS := views signoff-mcl_slice signoff-mcl_slice_eco signoff-mcl_top signoff-mcl_top_eco \
+SIGNOFF_STEPS = views signoff-mcl_slice signoff-mcl_slice_eco $(POWER_STEPS_SLICE) signoff-mcl_top signoff-mcl_top_eco \
+  $(POWER_STEPS_TOP) \
   equiv-slice scan-slice scan-top xcheck flat-timing flat-skew design-targets flat-ir signoff-cases
 SIGNOFF_RUNS := mcl_slice mcl_slice_eco mcl_top mcl_top_eco
+
+# POWER AT THE GRADE'S PERIOD
+# The locked limits name the bench's virus run, which keeps the bench's own
+# 888 ps, so at the 1.2 GHz grade the sign-off configurations cannot run it
+# at 833 ps. There the power and IR drop of each layout come from runs of
+# their own (signoff/virus_1200_*.toml), judged against each level's share,
+# and the maps and the own checks read those.
+ifeq ($(GRADE),1200)
+power_run = virus_1200_$(subst mcl_,,$(1))
+POWER_STEPS_SLICE := power-mcl_slice power-mcl_slice_eco
+POWER_STEPS_TOP := power-mcl_top power-mcl_top_eco
+else
+power_run = $(1)
+endif
+POWER_RUNS := $(SIGNOFF_RUNS)
+.PHONY: $(addprefix power-,$(POWER_RUNS))
+power-mcl_slice: mcl_slice-final mcl_slice-views
+power-mcl_slice_eco: mcl_slice-eco
+power-mcl_top: mcl_top-final
+power-mcl_top_eco: mcl_top-eco
+$(addprefix power-,$(POWER_RUNS)):
+	$(SIGNOFF) run signoff/$(call power_run,$(subst power-,,$@)).toml --only power,ir,goals -j $(THREADS) \
+	  --out $(BUILD)/signoff/$(call power_run,$(subst power-,,$@))
 .PHONY: signoff maps pictures $(addprefix signoff-,$(SIGNOFF_RUNS))
 
 signoff-mcl_slice: mcl_slice-final mcl_slice-views
@@ -486,16 +524,16 @@ endef
 
 maps:
 	@mkdir -p $(BUILD)/maps
-	$(call draw_maps,$(call config_name,mcl_slice),mcl_slice)
-	$(call draw_maps,$(call config_name,mcl_slice_eco),mcl_slice)
-	$(call draw_maps,$(call config_name,mcl_top),mcl_top)
-	$(call draw_maps,$(call config_name,mcl_top_eco),mcl_top)
+	$(call draw_maps,$(call power_run,mcl_slice),mcl_slice)
+	$(call draw_maps,$(call power_run,mcl_slice_eco),mcl_slice)
+	$(call draw_maps,$(call power_run,mcl_top),mcl_top)
+	$(call draw_maps,$(call power_run,mcl_top_eco),mcl_top)
 
 # The committed pictures in runs/pictures: each level's layout after the ECO with its
 # colours reduced, and the maps as drawn. A grade's names carry its tag.
 pictures: maps
 	@for block in $(BLOCKS); do \
-	  name=$$block$(PICTURE_TAG); config=$$block$(CONFIG_SUFFIX); \
+	  name=$$block$(PICTURE_TAG); config=$(call power_run,$$block); \
 	  python3 scripts/reduce_png.py $(BUILD)/$$block/eco/$$block.png runs/pictures/$$name-final.png || exit 1; \
 	  for map in ir_vdd ir_vss power; do \
 	    cp $(BUILD)/maps/$${config}_$$map.png runs/pictures/$$name-$$map.png || exit 1; \

@@ -1,5 +1,3 @@
-design = "designs/mcl_slice.json"
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]

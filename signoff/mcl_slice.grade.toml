@@ -1,3 +1,5 @@
+design = "designs/mcl_slice.json"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mcl_slice.func.sdc"]

@@ -1,4 +1,3 @@
-design = "designs/mcl_top.json"
 patience = 4                        # 94,000 cells and eight slices: every tool gets four times its time-out
 
 [[macro]]

@@ -1,3 +1,5 @@
+design = "designs/mcl_top.json"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mcl_top.func.sdc"]

@@ -1,3 +1,5 @@
+design = "designs/mcl_top_1200.json"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mcl_top.func.sdc"]

@@ -23,3 +23,9 @@ set trunk_buffers {
   stage BUFx4_ASAP7_75t_SL
   loop BUFx24_ASAP7_75t_SL
 }
+
+# IR ECO
+# The virus power rises with the clock, and VDD, which the ECO of release
+# 1.0 left at 1.71%, comes near the top's share. Its stripes are widened
+# like VSS's, toward the west, into the same gap between two columns.
+set eco_rails {VSS east VDD west}
