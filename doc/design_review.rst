@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each reading worked concrete
 cases through the plan and recomputed its budgets. A second reading of the
-plan later added five reset and ordering cases (R-1 to R-5), and findings
-of the implementation that changed the plan follow as I-1 to I-4. Every finding
+plan later added five reset and ordering cases (R-1 to R-5), findings
+of the implementation that changed the plan follow as I-1 to I-4, and
+the hazards of the 1.2 GHz speed grade as G-1 to G-5. Every finding
 below held for the plan as it then stood; the fix is now part of the
 specification, and the last column names the bench run or flow result that
 covers it.
@@ -225,3 +226,45 @@ covers it.
      - The slice's IR ECO moves the three drivers onto the nearest M5 strap
        pair and routes their nets again.
      - ECO sign-off of the slice (ir 0.23%, frozen)
+   * - G-1
+     - At 833 ps the port budgets stay absolute (356 ps for ``req_*``,
+       445 ps for ``res_*``), so the request port's acceptance logic and the
+       result stage's output gate lose the whole 55 ps of the period. The
+       window's pick of a slot for a dispatcher missed by 80 ps at placement
+       with RVT and LVT cells.
+     - high
+     - Setup repair may swap the cells of failing paths to SLVT at every
+       stage (``REPAIR_VT``), and nowhere else.
+     - placement and route reports of runs 18 and 20; sign-off slack of the
+       grade
+   * - G-2
+     - A clock gate's enable is checked against the gate's own clock, a
+       gated subtree (about 190 ps at SS) ahead of its registers. The gates
+       fed from the two ports missed by 39 and 18 ps after the tree.
+     - medium
+     - Once the tree stands, each gate whose enable misses the setup margin
+       takes its SLVT twin, whose latch needs about 26 ps less setup.
+     - tree stage reports of runs 19 and 20
+   * - G-3
+     - The top's clock insertion (644 ps at SS) puts 5% OCV on both clock
+       paths of every path between the top and a slice, which share only the
+       port's net.
+     - medium
+     - SLVT buffers in the registers' trees, the arm trunks and the delay
+       line take the insertion to 507 ps at SS, and keep the registers within
+       the plan's 30 ps of the slices at SS and FF.
+     - runs 19 and 20; flat skew of the grade
+   * - G-4
+     - SLVT cells and a shorter tree take hold slack away, most at the
+       register port's data inputs, which had 7.8 ps at FF.
+     - medium
+     - SLVT stays out of hold repair, port buffers and design repair; hold
+       repair keeps its 5 ps margin.
+     - sign-off hold at FF in both modes; flat timing of the grade
+   * - G-5
+     - The virus power rises with the clock, and the top's VDD, left at
+       1.71% by release 1.0's ECO, comes near the top's 1.9% share.
+     - medium
+     - The grade's IR ECO widens the VDD stripes as it does the VSS ones,
+       toward the west, into the same gap between two bump columns.
+     - the grade's power runs before and after the ECO; flat IR

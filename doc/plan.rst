@@ -429,3 +429,148 @@ macro and its halo, with every other cell locked, and routes the drivers'
 nets again. The worst drop fell to 1.44 mV (0.23%), now at the SRAMs' own
 supply pins.
 
+
+Grid plan for the next base release
+-----------------------------------
+
+The top's IR ECO widens every VSS stripe over its whole length, and at the
+1.2 GHz grade every VDD stripe too, so it changes the whole grid. A later
+base release should take the widened grid into its floorplan, so that a
+later IR ECO can stay local:
+
+* Each bump column carries four 4 um stripes of each rail on M9 (the bump's
+  own and three beside it, with 2 um gaps), joined by M9 bars at the feed
+  points and at both ends, in place of one stripe a rail.
+* Every M8 strap of a rail meets every M9 stripe of that rail through the
+  grid's 4 x 1.6 um via array, as the ECO places them (813 on VSS, 832 on
+  VDD).
+* The worst points of both rails lie where the nearest feed point is 50 to
+  100 um away along a single stripe: above the west arm's last bump row
+  (y 525 um, 49 um from the north edge) and along the inside edges of the
+  L, where bump sites that the 16 um footprint would cross are left out.
+  The array's origin should be chosen with the outline, so that a row and
+  a column of sites fall within 25 um of those edges, which the package
+  plan of chip integration must agree to.
+
+Speed grade 1200
+----------------
+
+The 1.2 GHz grade builds the same RTL, outline and testbench at 833 ps, as
+``make signoff GRADE=1200``, in ``build/1200``. The period of each grade
+stands in ``constraints/mcl_grade.sdc`` and the constraints read it, so
+the slice's pin budgets (60% of the period, 500 ps) and the top's bound on
+crossings (833 ps) follow it; the flow reads the period from the
+constraints. The grade's own flow settings stand in
+``flow/mcl_top/grade_1200.tcl``. The slice needs none: it routes at
++75 ps with 26 SLVT cells from setup repair.
+
+Closure at 833 ps
+~~~~~~~~~~~~~~~~~
+
+Every setup slack of release 1.0 loses 55 ps. At placement the failing
+endpoints all lay in the window's pick of a slot for a dispatcher, 16 to 20
+cells inside the corner, which repair with RVT and LVT cells left at
+-83 ps. After the tree the only misses were clock gate enables fed from the
+ports, whose absolute budgets leave them the whole loss of the period.
+Routed with an RVT clock, the top met setup by 0.1 ps (runs/grade-first.rst).
+The fixes, in the order of the flow:
+
+* Setup repair may swap cells to SLVT at placement, after the tree and
+  after routing, and only there (below).
+* Once the tree stands, each clock gate whose enable misses the setup
+  margin takes its SLVT twin.
+* The registers' trees, the arm trunks and the delay line use SLVT
+  buffers, which shortens the insertion (below).
+
+SLVT plan
+~~~~~~~~~
+
+SLVT cells are a repair flavour: the flow reads their Liberty, but they
+are dont-use for port buffers, design repair, hold repair and the tree
+builder, and setup repair alone may use them, on endpoints below its
+margin. The clock buffers are the one exception, chosen by name. The
+routed top of run 20 holds them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - All
+     - SLVT
+   * - Window (slots and pick)
+     - 54,118
+     - 4,885
+   * - Dispatchers and crossbar out
+     - 33,161
+     - 4,190
+   * - Receive stage
+     - 732
+     - 256
+   * - Request, result and register port
+     - 2,755
+     - 42
+   * - Buffers and gates added by setup repair
+     - 18,121
+     - 7,656
+   * - Hold, port and design repair buffers
+     - 10,717
+     - 133
+   * - Clock trees, trunks and delay line
+     - 1,685
+     - 1,685
+   * - Other
+     - 418
+     - 50
+   * - Top
+     - 121,707
+     - 18,897 (15.5%)
+
+The slice holds 26 SLVT cells of 10,747 (0.2%), so the whole design, with
+eight slices, holds 19,105 of 207,683 (9.2%), against 25% at each level
+and in all. Every SLVT cell of the data paths was placed by setup repair
+on an endpoint under its margin; the margin is 42 ps, 5% of the period,
+as in release 1.0, since global routes read the crossbar's repeater chains
+slower than placement does.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Between the top and a slice the two clock paths share only the port's net,
+so OCV takes 5% of both. Run 19 measured the tree stage with SLVT in the
+trunks alone and in the trunks and the registers' trees
+(runs/grade-clock.rst). SLVT trunks alone brought the slice pins 120 ps
+earlier, but the RVT register tree could not follow and came 36 ps early
+at FF. With both in SLVT the insertion fell from 644 to 512 ps at SS and
+from 366 to 333 ps at FF, the registers stayed within 0.4 to 6.4 ps of the
+slices in the mean at both corners, and setup at the tree stage gained
+55 ps. The slices' own trees stay RVT.
+
+Hold
+~~~~
+
+SLVT stays out of hold repair, and hold repair keeps release 1.0's 5 ps
+margin at both levels. Routed, hold at FF is +7.4 ps at the top (the
+register port's data inputs, as in release 1.0) and +9.1 ps in the slice.
+
+Power and IR drop at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's clock runs at 888 ps unless a run passes ``+period_ns``. The
+grade's design descriptions (``designs/*_1200.json``, written from release
+1.0's by ``scripts/grade_design.py``) pass 833 ps to every run, but the
+limits name the power workload ``test=virus``, the run at 888 ps, so the
+grade's sign-off configurations cannot measure power at its period. Their
+power and IR checks stay in signoff/pending, and configurations of their
+own (``signoff/virus_1200_*.toml``) run the sign-off command's power and IR
+checks on the same layouts with the virus run at 833 ps, against each
+level's share as the limit. The SRAM figure for IR analysis keeps the
+specification's energy per access, 2.67 mW a macro at 1.2 GHz, which the
+grade's design targets check holds the SRAMs to.
+
+Release 1.0's top ECO left VDD at 1.71% at 1.0 x, and the virus power
+rises with the clock, so the grade's ECO widens VDD too: three 4 um
+stripes west of each VDD stripe, into the 40 um between a column's VSS
+stripes and the next column's VDD stripe, which leaves 4 um to the new VSS
+stripes (the wide-metal spacing is 1 um). Where the die's west edge leaves
+less room, two. It adds 32 stripes, 51 bars and 832 via arrays on VDD
+beside the 31 stripes, 50 bars and 813 via arrays on VSS.
