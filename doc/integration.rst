@@ -202,6 +202,28 @@ The SDC files source the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets each port's
 delay against the mean clock arrival of the block's registers.
 
+The 1.2 GHz grade
+-----------------
+
+``make views GRADE=1200`` builds the same set of views for the 1.2 GHz
+grade into ``build/1200/handoff``. The grade keeps the outline, pins, bumps,
+port budgets and modes of release 1.0. What changes for chip integration:
+
+* The core period is 833 ps. The constraints read it from
+  ``mcl_grade.sdc``, which takes the grade from the Tcl or environment
+  variable ``GRADE`` (1125 or 1200); without it the constraints give
+  release 1.0's 888 ps. Set ``GRADE`` to 1200 before reading the grade's
+  SDC.
+* The bound on the asynchronous inputs and the crossings between ``clk``
+  and ``reg_clk`` is one core period, 833 ps.
+* The clock insertion from ``clk`` to the top's registers is about 507 ps at
+  SS and 328 ps at FF (run 20, routed), against 646 and 372 ps in release
+  1.0, since the grade's trunks, delay line and register trees use SLVT
+  buffers. The views carry it as before.
+* The virus power rises with the clock; the slice's virus power is 11.03 mW at 833 ps (10.36 mW in release 1.0) and the top's own cells take 11.47 mW (7.95 mW), so the block's virus power is about 99.7 mW against 90.8 mW (estimates from the SRAM's typical view).
+* SLVT cells stand in the data paths of the corner and in the top's clock
+  network (18,897 of the top's 121,699 cells, 1,685 of them clock buffers, and 26 of the slice's 10,744), so leakage at SS is higher than in release 1.0.
+
 Known limits
 ------------
 

@@ -563,7 +563,10 @@ grade's sign-off configurations cannot measure power at its period. Their
 power and IR checks stay in signoff/pending, and configurations of their
 own (``signoff/virus_1200_*.toml``) run the sign-off command's power and IR
 checks on the same layouts with the virus run at 833 ps, against each
-level's share as the limit. The SRAM figure for IR analysis keeps the
+level's share as the limit. The slice's power run is no PASS, which the
+top's levels check would need to take the slices' power, so the top's
+power runs state it as ``power.macro_mw`` (11.03 mW a slice, from the
+slice's power run after its ECO). The SRAM figure for IR analysis keeps the
 specification's energy per access, 2.67 mW a macro at 1.2 GHz, which the
 grade's design targets check holds the SRAMs to.
 

@@ -28,3 +28,42 @@ What is open:
 
 The figures, before and after the ECO, are in runs/release.rst, and the
 README's table names the run and commit of each.
+
+Release 1.1
+===========
+
+Release 1.1 adds the 1.2 GHz speed grade beside release 1.0, which it
+keeps exactly buildable. Its release commit is d9656b7: ``make signoff
+GRADE=1200`` on a clean clone of that commit with an empty build folder
+made run 22, and ``make signoff`` with no setting made run 21 on a clean
+clone of 3fda828, whose flow gives the same databases at release 1.0's
+setting (runs/release-1.1.rst). The RTL stays at its freeze (35bf64e) and
+the testbench as it was.
+
+What passed:
+
+* Run 21 (release 1.0's setting, 3fda828): SIGNOFF PASS for `mcl_slice` and
+  `mcl_slice_eco`, `mcl_top` open on its listed VSS row alone, every figure
+  as in run 17, and all own checks in one call, the four-state check
+  included.
+* The grade's layouts at 833 ps: setup met at both levels after the ECO
+  (slice +96.5 ps in sign-off, top +76.8 ps in flat timing, the top's
+  sign-off slack check passed), hold met at FF in both modes, skew within
+  30 and 100 ps at SS and FF, SLVT 9.2% of the whole design, the design
+  targets, scan shift, four-state and the slice's equivalence.
+* CI from an empty build folder on d9656b7: 9 of 9 steps, the grade's
+  configurations read, in 16.7 minutes beside the release runs.
+
+What is open:
+
+* The grade is not signed off. Its power and IR checks stand in
+  signoff/pending, since the limits name the bench's virus run at 888 ps;
+  the slice's own power runs at 833 ps pass (0.36% and 0.24%), and the
+  top's had not finished when this record was written.
+* Run 22 did not finish (runs/release-1.1.rst); the top's sign-off before
+  and after the ECO stopped short of its last checks.
+* Run 21's ECO sign-off of the top was killed for memory; release 1.0's
+  ECO verdict rests on run 17.
+
+The figures of both runs are in runs/release-1.1.rst, and the README's
+table names the run and commit of each.

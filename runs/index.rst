@@ -12,8 +12,11 @@ sign-off runs.
 Records of runs 10 to 16 stand in files of their own: runs 10 to 12 in
 ``top-clock.rst``, run 13 in ``first-signoff.rst``, run 14 in
 ``second-signoff.rst``, run 15 in ``clock-loop.rst`` and ``worst-paths.rst``,
-run 16 in ``ir-eco.rst`` and run 17 in ``release.rst``. ``signoff.csv`` is
-written by the sign-off command's ``--record`` in run 17.
+run 16 in ``ir-eco.rst``, run 17 in ``release.rst``, run 18 of the 1.2 GHz
+grade in ``grade-first.rst``, runs 19 and 20 in ``grade-clock.rst``, and
+the release runs 21 and 22 of release 1.1 in ``release-1.1.rst``. ``signoff.csv`` is
+written by the sign-off command's ``--record``: release 1.0's rows in run
+17, the grade's slice rows in run 22.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +191,56 @@ written by the sign-off command's ``--record`` in run 17.
      - 0
      - 0 judged
      - 121,037 placed (top), 10,659 (slice)
+     - 156,784 die (L)
+   * - 18 grade 1200, first layouts
+     - top
+     - route
+     - +0.1
+     - 0
+     - +7.6
+     -
+     -
+     - 126,538 placed
+     - 156,784 die (L)
+   * - 19 grade 1200, SLVT in the clock network (tree stage)
+     - top
+     - tree
+     - +39.3
+     - 0
+     - +5.2
+     -
+     -
+     -
+     -
+   * - 20 grade 1200, SLVT clock network
+     - top
+     - route
+     - +68.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 121,707 placed
+     - 156,784 die (L)
+   * - 21 release run 1.1, release 1.0 setting
+     - both
+     - sign-off, before and after the ECO
+     - +29.1 (top, before the ECO)
+     - 0
+     - +8.2
+     - 0
+     - 0 judged
+     - 121,037 placed (top), 10,659 (slice)
+     - 156,784 die (L)
+   * - 22 release run 1.1, grade 1200
+     - both
+     - sign-off, before and after the ECO
+     - +76.8 (top, flat)
+     - 0
+     - +7.4
+     - 0
+     - not finished
+     - 121,707 placed (top), 10,747 (slice)
      - 156,784 die (L)
 
 Run records

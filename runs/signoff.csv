@@ -14,6 +14,34 @@ mcl_slice,setup_slack_ns,0.089713
 mcl_slice,synth_cells,8884
 mcl_slice,timed_endpoints,12172
 mcl_slice,wire_length_um,70441.6
+mcl_slice_1200,bench_chain_step_cycles,2
+mcl_slice_1200,bench_latency_cycles,22
+mcl_slice_1200,bench_lookups_per_kcycle,1000
+mcl_slice_1200,cell_area_um2,1895.76
+mcl_slice_1200,core_area_um2,7638.58
+mcl_slice_1200,die_area_um2,7924
+mcl_slice_1200,excepted_endpoints,0
+mcl_slice_1200,exceptions,2
+mcl_slice_1200,hold_slack_ns,0.008288
+mcl_slice_1200,period_ns,0.833
+mcl_slice_1200,setup_slack_ns,0.096481
+mcl_slice_1200,synth_cells,8900
+mcl_slice_1200,timed_endpoints,12172
+mcl_slice_1200,wire_length_um,71173.3
+mcl_slice_1200_eco,bench_chain_step_cycles,2
+mcl_slice_1200_eco,bench_latency_cycles,22
+mcl_slice_1200_eco,bench_lookups_per_kcycle,1000
+mcl_slice_1200_eco,cell_area_um2,1895.76
+mcl_slice_1200_eco,core_area_um2,7638.58
+mcl_slice_1200_eco,die_area_um2,7924
+mcl_slice_1200_eco,excepted_endpoints,0
+mcl_slice_1200_eco,exceptions,2
+mcl_slice_1200_eco,hold_slack_ns,0.008282
+mcl_slice_1200_eco,period_ns,0.833
+mcl_slice_1200_eco,setup_slack_ns,0.096482
+mcl_slice_1200_eco,synth_cells,8900
+mcl_slice_1200_eco,timed_endpoints,12172
+mcl_slice_1200_eco,wire_length_um,71181.1
 mcl_slice_eco,bench_chain_step_cycles,2
 mcl_slice_eco,bench_latency_cycles,22
 mcl_slice_eco,bench_lookups_per_kcycle,1000

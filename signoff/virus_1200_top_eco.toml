@@ -8,6 +8,7 @@ kit = "asap7"
 [power]
 corner = "SS"
 workload = "test=virus,period_ns=0.833"
+macro_mw = { mcl_slice = 11.03 }        # the slice's own virus run at 833 ps (virus_1200_slice_eco)
 
 [limits]
 ir_drop_pct = 1.9                   # the top's share at 1.0 x virus power

@@ -1,0 +1,174 @@
+Release runs of release 1.1 (runs 21 and 22)
+============================================
+
+Each release run is one ``make signoff`` on a fresh clone with an empty
+build folder, at eight threads on 15 cores: run 21 with no setting
+(release 1.0's 1.125 GHz), run 22 with ``GRADE=1200`` and
+``SIGNOFF_RECORD=--record``, which wrote the grade's rows of
+``signoff.csv``. The two ran side by side for most of their length.
+
+Run 21, release 1.0's setting (commit 3fda828)
+----------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS mcl_slice: 29 passed
+   SIGNOFF PASS mcl_slice_eco: 30 passed
+   SIGNOFF OPEN mcl_top (not signed off): 29 passed; open: ir
+   signoff-mcl_top_eco: Killed (out of memory, after 22 checks had passed)
+   equiv-slice 1/0, scan-slice 4/0, scan-top 8/0, xcheck 1/0, flat-timing 12/0,
+   flat-skew 10/0, design-targets 9/0, flat-ir 16/0, signoff-cases 2/0
+   13 passed, 1 failed                                   3 h 45 min
+
+Every figure of the slice and of the top before the ECO equals run 17's
+(setup +89.7 and +29.1 ps, hold +9.3 and +8.2 ps, 90.83 mW), and the record
+check passed at all three levels, so the figures of release 1.0 stay
+within the record's bounds. The four-state check passed in this one call
+(``xcheck: 1 passed, 0 failed``), which closes the item that run 17 left
+open. The own checks read the layouts after the ECO and gave release 1.0's
+figures: flat setup +30.0 ps at SS, hold +8.1 ps at FF, registers 26.1 /
+22.0 ps from the slices, 44.1 / 39.1 ps over both levels, flat IR 2.43%.
+
+The top's ECO sign-off did not finish. Its sign-off process was killed by
+the kernel for memory (14 GB of its own, 47 GB in all) when the grade's
+top sign-off started beside it, after lock, size, design, structure,
+bench, placement, coverage, crossings, equiv, frozen, gatesim, grid, lvs,
+rtl, electrical, parasitics, slack, corners, macros, power, ir and mutants
+had passed. sdc, constrained, exceptions, clocks, routing, drc, goals and
+record did not run, so this run gives no verdict on ``mcl_top_eco``. Release 1.0's ECO verdict rests on run 17 (SIGNOFF PASS `mcl_top_eco`, f6c2f78): run 21 gave run 17's figures in every check of the layout before the ECO, and the 22 ECO checks that it finished passed.
+
+Later commits change flow files that release 1.0 reads, each keeping its
+behaviour at release 1.0's setting. The slice's and the top's final and
+ECO databases, DEFs, netlists and the slice's timing views built at commit
+cbc6fb9 equal run 21's byte for byte; only the GDS files differ, in the
+date that they carry.
+
+Run 22, the 1.2 GHz grade (commit d9656b7)
+------------------------------------------
+
+Run 22 rebuilt both levels of the grade from the RTL to GDS, with the IR
+ECOs and the hand-off views (``build/1200/handoff``), and reproduced every
+stage figure of run 20: the slice routed at +75.4 ps, the top placed at
++64.6 ps, reached +39.3 ps after the tree and +68.4 ps routed (hold +7.4
+ps at FF), with the registers 25.1 / 20.8 ps from the slices.
+
+.. code-block:: text
+
+   SIGNOFF OPEN mcl_slice_1200 (not signed off): 26 passed; open: power, ir
+   SIGNOFF OPEN mcl_slice_1200_eco (not signed off): 27 passed; open: power, ir
+   virus_1200_slice, virus_1200_slice_eco: power and ir pass (0.36% and 0.24%)
+   mcl_top_1200: stopped after 24 checks had passed (below)
+
+The slice is open on the power and IR checks alone, which the limits'
+workload cannot run at 833 ps (doc/plan.rst, Power and IR drop at the
+grade); its power runs measured both at 833 ps. Its figures: setup
++96.5 ps at SS, hold +8.3 ps at FF, before and after the ECO; virus power
+11.03 mW (10.36 mW in release 1.0), drop 0.36% before and 0.24% after the
+ECO against its 0.5% share.
+
+Run 22 did not finish. Its sign-off of the top before the ECO ran beside
+run 21's for an hour, and when a sign-off of the top's ECO was started
+beside it in the same clone, to gain time, the kernel killed that second
+run for memory (13.6 GB of its own). The one-call run was then stopped
+too, so that the ECO sign-off could run alone. The top's base run had
+passed 24 checks by then (lock, design, size, structure, bench, placement,
+coverage, crossings, equiv, gatesim, grid, lvs, macros, rtl, electrical,
+parasitics, slack, corners, routing, mutants, exceptions, constrained,
+clocks and sdc); drc, levels, goals and record had not finished, and power
+and ir stand on the pending list. The
+top's checks, the power runs of the top and the own checks were then run
+one by one in the same clone and build:
+
+.. code-block:: text
+
+   mcl_top_1200_eco (alone, -j 3): lock, size, design, structure, placement,
+     crossings, equiv, frozen, lvs, rtl, coverage, grid, slack (42 of 42),
+     corners and macros passed; unfinished when this record was written
+   equiv-slice 1/0, scan-slice 4/0, scan-top 8/0, xcheck 1/0
+   flat-timing 12/0 (setup +76.8 ps SS, hold +7.4 ps FF, both modes)
+   flat-skew 10/0 (registers 26.6 / 20.5 ps from the slices, 51.1 / 38.8 ps over both levels)
+   design-targets 9/0 (SLVT 0.2% slice, 15.5% top, 9.2% design; SRAMs 3.36 to 3.37 mW)
+   virus_1200_top, virus_1200_top_eco with the slices' power: power passed, IR unfinished when this record was written
+
+The ECO's frozen check passed with 23 items: cells, clock tree and every
+wire from M1 to M7 are those of the closed route, and only M9 stripes and
+bars and V8 vias on VSS and VDD were added.
+
+The first power runs of the top (``--only power,ir``) counted no power for
+the slices (``macro_power_mw`` 0, 11.47 mW for the top's own cells), since
+the slices' power reaches the top through the levels check, so they
+measure the top's own logic alone: 0.76% on VDD at the clock delay line's
+output buffer in the corner and 0.74% on VSS at the trunk's split buffer.
+The power runs were repeated with the levels check.
+
+Release 1.0 against the grade
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (runs 17 and 21)
+     - Grade 1200 (run 22)
+   * - Period
+     - 888 ps
+     - 833 ps
+   * - Setup SS, func / shift, slice
+     - +89.7 / +9,202 ps
+     - +96.5 / +9,263 ps
+   * - Hold FF, func / shift, slice
+     - +9.3 / +9.3 ps
+     - +8.3 / +8.3 ps
+   * - Setup SS, func / shift, top after the ECO
+     - +31.3 / +211.1 ps
+     - +76.8 / +181.9 ps (flat timing); sign-off slack passed
+   * - Hold FF, func / shift, top after the ECO
+     - +8.2 / +8.2 ps
+     - +7.4 / +7.4 ps (flat timing); sign-off slack passed
+   * - Flat timing, setup SS / hold FF (func and shift)
+     - +30.0 / +8.1 ps
+     - +76.8 / +7.4 ps
+   * - Registers from the slices, SS / FF
+     - 26.1 / 22.0 ps
+     - 26.6 / 20.5 ps
+   * - Skew over both levels, SS / FF
+     - 44.1 / 39.1 ps
+     - 51.1 / 38.8 ps
+   * - Insertion of the top's registers, SS / FF (route stage)
+     - 640.8 / 366.2 ps
+     - 506.7 / 327.5 ps
+   * - SLVT share, slice / top / design
+     - 0 / 0 / 0%
+     - 0.2 / 15.5 / 9.2%
+   * - Placed cells, slice / top
+     - 10,659 / 121,037
+     - 10,744 / 121,699
+   * - Leakage at SS, slice / top's own cells
+     - 0.41 / 0.93 mW
+     - 0.41 / 2.72 mW
+   * - Virus power, slice / top's own cells
+     - 10.36 / 7.95 mW
+     - 11.03 / 11.47 mW
+   * - IR drop at 1.0 x, slice, before / after the ECO
+     - 0.31% / 0.23%
+     - 0.36% / 0.24%
+   * - IR drop at 1.0 x, top, VDD before / after the ECO
+     - 1.71% / 1.71%
+     - not measured
+   * - IR drop at 1.0 x, top, VSS before / after the ECO
+     - 2.15% / 1.70%
+     - not measured
+   * - Flat IR at 1.25 x, worst
+     - 2.43%
+     - not measured
+   * - SRAM power in the virus run
+     - 3.16 to 3.17 mW
+     - 3.36 to 3.37 mW (at least 2.67 mW)
+
+The top's leakage nearly triples with 18,897 SLVT cells, but stays a small
+part of its virus power; the top's own cells take 44% more power, from the
+clock (4.13 against 2.52 mW) and leakage, and the slices 6.5% more, as
+their clock rises by that much. Figures that rest on the SRAM's typical
+view are estimates.
+
+Not run or not finished: the end of the top's sign-off before the ECO (drc, levels, goals, record); the end of the top's ECO sign-off (routing, drc, electrical, mutants, levels, goals, record and the rest); the top's drop at 833 ps with the slices' power, before and after the ECO, its maps and the flat IR check; the grade's bad-input cases of the flat checks; run 21's ECO sign-off alone.
