@@ -59,7 +59,8 @@ What is open:
 * The grade is not signed off. Its power and IR checks stand in
   signoff/pending, since the limits name the bench's virus run at 888 ps;
   the slice's own power runs at 833 ps pass (0.36% and 0.24%), and the
-  top's had not finished when this record was written.
+  top's pass after its ECO (VDD 1.36%, VSS 1.80%, against 1.9%), with the
+  ECO's own 1.8% goal missed by 0.005 points.
 * Run 22 did not finish (runs/release-1.1.rst); the top's sign-off before
   and after the ECO stopped short of its last checks.
 * Run 21's ECO sign-off of the top was killed for memory; release 1.0's

@@ -88,7 +88,9 @@ one by one in the same clone and build:
    flat-timing 12/0 (setup +76.8 ps SS, hold +7.4 ps FF, both modes)
    flat-skew 10/0 (registers 26.6 / 20.5 ps from the slices, 51.1 / 38.8 ps over both levels)
    design-targets 9/0 (SLVT 0.2% slice, 15.5% top, 9.2% design; SRAMs 3.36 to 3.37 mW)
-   virus_1200_top, virus_1200_top_eco with the slices' power: power passed, IR unfinished when this record was written
+   virus_1200_top with the slices' power: power passed, ir failed (VSS 2.29%, VDD 1.84%)
+   virus_1200_top_eco: power and ir passed (VSS 1.80%, VDD 1.36%), goals failed (1.8046 against 1.8)
+   flat-ir 16/0 (worst 2.56%, VSS at u_slice3, 1.25 x)
 
 The ECO's frozen check passed with 23 items: cells, clock tree and every
 wire from M1 to M7 are those of the closed route, and only M9 stripes and
@@ -99,7 +101,10 @@ the slices (``macro_power_mw`` 0, 11.47 mW for the top's own cells), since
 the slices' power reaches the top through the levels check, so they
 measure the top's own logic alone: 0.76% on VDD at the clock delay line's
 output buffer in the corner and 0.74% on VSS at the trunk's split buffer.
-The power runs were repeated with the levels check.
+The power runs were repeated with the levels check, which still counted
+no slice power, since the slice's power run is no PASS, and then with each
+slice's 11.03 mW stated as ``power.macro_mw``: 99.7 mW in all (88.2 mW in
+the slices).
 
 Release 1.0 against the grade
 -----------------------------
@@ -154,13 +159,16 @@ Release 1.0 against the grade
      - 0.36% / 0.24%
    * - IR drop at 1.0 x, top, VDD before / after the ECO
      - 1.71% / 1.71%
-     - not measured
+     - 1.84% / 1.36%
    * - IR drop at 1.0 x, top, VSS before / after the ECO
      - 2.15% / 1.70%
-     - not measured
+     - 2.29% / 1.80%
    * - Flat IR at 1.25 x, worst
      - 2.43%
-     - not measured
+     - 2.56% (VSS at ``u_slice3``)
+   * - Virus power, block with slices
+     - 90.8 mW
+     - 99.7 mW
    * - SRAM power in the virus run
      - 3.16 to 3.17 mW
      - 3.36 to 3.37 mW (at least 2.67 mW)
@@ -171,4 +179,17 @@ clock (4.13 against 2.52 mW) and leakage, and the slices 6.5% more, as
 their clock rises by that much. Figures that rest on the SRAM's typical
 view are estimates.
 
-Not run or not finished: the end of the top's sign-off before the ECO (drc, levels, goals, record); the end of the top's ECO sign-off (routing, drc, electrical, mutants, levels, goals, record and the rest); the top's drop at 833 ps with the slices' power, before and after the ECO, its maps and the flat IR check; the grade's bad-input cases of the flat checks; run 21's ECO sign-off alone.
+Not run or not finished: the end of the top's sign-off before the ECO (drc, levels, goals, record); the end of the top's ECO sign-off (routing, drc, electrical, mutants, levels, goals, record and the rest); the grade's bad-input cases of the flat checks; run 21's ECO sign-off alone.
+
+The grade's IR ECO did what it was sized for: VDD fell from 1.84% to 1.36%
+at 1.0 x, where release 1.0's ECO had left it, and VSS from 2.29% to 1.80%,
+both at the north end of ``u_slice3``, within the top's 1.9% share. The
+ECO configuration's own goal of 1.8% is missed by 0.005 points on VSS.
+The worst point is a slice pin, not the clock trunk or its drivers, so no
+clock buffer was moved; without the slices' power the top's own worst
+points were the delay line's output buffer and the trunk's split buffer
+(0.76%).
+
+The top's maps of the grade in ``pictures/`` were drawn by the maps
+target's script from these power runs of the top, which ran in folders of
+their own beside the stopped run.

@@ -32,9 +32,9 @@ SRAM's typical-only view and are estimates.
 | Top registers against the slices (plan) | 30 ps | 26.1 ps (SS), 22.0 ps (FF) | 26.6 ps (SS), 20.5 ps (FF) | `make flat-skew`, runs 21 and 22 |
 | Flat timing, setup SS / hold FF | met | +30.0 ps / +8.1 ps | +76.8 ps / +7.4 ps | `make flat-timing`, runs 21 and 22 |
 | Clock insertion of the top's registers, SS / FF | (none) | 646 / 372 ps | 507 / 328 ps (route stage; 641 / 366 ps there in release 1.0) | sign-off, runs 21 and 22 |
-| Static IR drop at 1.25 x virus | 3% per rail | 2.43% (VDD at slice 7) | not measured (the top's power run with the slices' power did not finish) | `make flat-ir`, runs 21 and 22 |
-| IR drop at 1.0 x, slice / top share | 0.5% / 1.9% | 0.23% / 1.71% (2.15% before the ECO) | slice 0.36% before and 0.24% after its ECO; top not measured | runs 17 and 22 |
-| Virus power, top with slices (estimate) | (none) | 90.8 mW | slice 11.03 mW, top's own cells 11.47 mW (8 x 10.36 and 7.95 mW in release 1.0) | runs 21 and 22 |
+| Static IR drop at 1.25 x virus | 3% per rail | 2.43% (VDD at slice 7) | 2.56% (VSS at slice 3) | `make flat-ir`, runs 21 and 22 |
+| IR drop at 1.0 x, slice / top share | 0.5% / 1.9% | 0.23% / 1.71% (2.15% before the ECO) | 0.24% / top VDD 1.36%, VSS 1.80% (1.84% and 2.29% before the ECO) | runs 17 and 22 |
+| Virus power, top with slices (estimate) | (none) | 90.8 mW | 99.7 mW | runs 21 and 22 |
 | SRAM power in the virus run | at least 2.5 mW / 2.67 mW (estimate) | 3.16 to 3.17 mW | 3.36 to 3.37 mW (at least 2.67 mW) | `make design-targets`, runs 21 and 22 |
 | Slice utilization | 53% | 53.0% | 52.9% | `make design-targets`, runs 21 and 22 |
 | Channels between slices | at most 12 um | 11.88 um (west), 11.83 um (south) | the same | `make design-targets`, runs 21 and 22 |
@@ -76,7 +76,7 @@ Open:
   and a configuration cannot override a locked key. Their power and IR
   checks stand in signoff/pending, and signoff/virus_1200_*.toml measure
   both at 833 ps against each level's share (doc/plan.rst, Power and IR
-  drop at the grade). The top's power run at 833 ps with the slices' power (`power.macro_mw`, 11.03 mW a slice, since the slice's power run is no PASS that the levels check could take) had reached the IR step when this record was written, so the top's drop at the grade before and after its ECO, and the flat IR check, are not measured yet. The grade's one-call run (run 22) did not finish: the top's sign-off before the ECO stopped after 24 passed checks, and the ECO's sign-off, run alone, had passed every check up to `slack` and `macros` when this record was written.
+  drop at the grade). The top's power run at 833 ps with the slices' power (`power.macro_mw`, 11.03 mW a slice, since the slice's power run is no PASS that the levels check could take) measured VDD 1.84% and VSS 2.29% before the top's ECO and 1.36% and 1.80% after it, within the top's 1.9% share; the ECO's own goal of 1.8% is missed by 0.005 points on VSS. The flat IR check passes at 2.56% (1.25 x). The grade's one-call run (run 22) did not finish: the top's sign-off before the ECO stopped after 24 passed checks, and the ECO's sign-off, run alone, had passed every check up to `slack` and `macros` when this record was written.
 - 1 top and 1 slice mutant of the whole draw survive, and 3 top and 2 slice
   control mutants, each with its reason in doc/verification.rst.
 
