@@ -33,38 +33,36 @@ Release 1.1
 ===========
 
 Release 1.1 adds the 1.2 GHz speed grade beside release 1.0, which it
-keeps exactly buildable. Its release commit is d9656b7: ``make signoff
-GRADE=1200`` on a clean clone of that commit with an empty build folder
-made run 22, and ``make signoff`` with no setting made run 21 on a clean
-clone of 3fda828, whose flow gives the same databases at release 1.0's
-setting (runs/release-1.1.rst). The RTL stays at its freeze (35bf64e) and
-the testbench as it was.
+keeps exactly buildable. Its release commit is 3e33530: ``make signoff``
+with no setting made run 23 and ``make signoff GRADE=1200`` made run 24,
+each on a clean clone of that commit with an empty build folder
+(runs/release-1.1.rst). The RTL stays at its freeze (35bf64e) and the
+testbench as it was. Runs 21 and 22, on earlier commits, did not finish.
 
 What passed:
 
-* Run 21 (release 1.0's setting, 3fda828): SIGNOFF PASS for `mcl_slice` and
-  `mcl_slice_eco`, `mcl_top` open on its listed VSS row alone, every figure
-  as in run 17, and all own checks in one call, the four-state check
-  included.
-* The grade's layouts at 833 ps: setup met at both levels after the ECO
-  (slice +96.5 ps in sign-off, top +76.8 ps in flat timing, the top's
-  sign-off slack check passed), hold met at FF in both modes, skew within
-  30 and 100 ps at SS and FF, SLVT 9.2% of the whole design, the design
-  targets, scan shift, four-state and the slice's equivalence.
-* CI from an empty build folder on d9656b7: 9 of 9 steps, the grade's
-  configurations read, in 16.7 minutes beside the release runs.
+* Run 23 (release 1.0's setting): SIGNOFF PASS for `mcl_slice`,
+  `mcl_slice_eco` and `mcl_top_eco`, `mcl_top` open on its listed VSS row
+  alone, every figure as in run 17 (the record check passed), and every
+  own check, the four-state check included: 14 of 14 steps in one call.
+* Run 24 (the grade): both levels rebuilt from the RTL at 833 ps with the
+  IR ECOs and the hand-off views; in the sign-off of both levels before and
+  after the ECO every check passed but power, IR and the top's levels
+  check (setup +96.5 ps in the slice, +77.1 ps at the top after the ECO,
+  hold +8.3 and +7.5 ps at FF, DRC, LVS, frozen and mutants passed); the
+  power runs at 833 ps within each level's share after the ECOs; every own
+  check (flat timing +76.8 / +7.4 ps, skew within 30 and 100 ps at SS and
+  FF, SLVT 9.2% of the whole design, flat IR 2.56%).
 
 What is open:
 
 * The grade is not signed off. Its power and IR checks stand in
-  signoff/pending, since the limits name the bench's virus run at 888 ps;
-  the slice's own power runs at 833 ps pass (0.36% and 0.24%), and the
-  top's pass after its ECO (VDD 1.36%, VSS 1.80%, against 1.9%), with the
-  ECO's own 1.8% goal missed by 0.005 points.
-* Run 22 did not finish (runs/release-1.1.rst); the top's sign-off before
-  and after the ECO stopped short of its last checks.
-* Run 21's ECO sign-off of the top was killed for memory; release 1.0's
-  ECO verdict rests on run 17.
+  signoff/pending, since the limits name the bench's virus run at 888 ps,
+  which is none of the grade's runs; the slice therefore reads SIGNOFF
+  OPEN and the top's levels check is open on it. The top's ECO misses its
+  own 1.8% goal by 0.005 points on VSS (1.80%, within the 1.9% share).
+* Run 24's steps after the top's base sign-off were run side by side by
+  make in the same clone and build, not in the one call.
 
 The figures of both runs are in runs/release-1.1.rst, and the README's
 table names the run and commit of each.

@@ -1,14 +1,101 @@
-Release runs of release 1.1 (runs 21 and 22)
+Release runs of release 1.1 (runs 21 to 24)
 ============================================
 
-Each release run is one ``make signoff`` on a fresh clone with an empty
-build folder, at eight threads on 15 cores: run 21 with no setting
-(release 1.0's 1.125 GHz), run 22 with ``GRADE=1200`` and
-``SIGNOFF_RECORD=--record``, which wrote the grade's rows of
-``signoff.csv``. The two ran side by side for most of their length.
+Each release run is a ``make signoff`` on a fresh clone with an empty
+build folder, at eight threads on 15 cores: with no setting (release 1.0's
+1.125 GHz), and with ``GRADE=1200`` and ``SIGNOFF_RECORD=--record``, which
+writes the grade's rows of ``signoff.csv``. Runs 23 and 24, on commit
+3e33530, are the release runs of release 1.1; runs 21 and 22, on earlier
+commits, did not finish and are kept below.
+
+Run 23, release 1.0's setting (commit 3e33530)
+----------------------------------------------
+
+One ``make signoff`` with no setting, 16:25 to 22:04 (5 h 39 min), beside run 24:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcl_slice: 29 passed
+   SIGNOFF PASS mcl_slice_eco: 30 passed
+   SIGNOFF OPEN mcl_top (not signed off): 29 passed; open: ir
+   SIGNOFF PASS mcl_top_eco: 31 passed
+   equiv-slice 1/0, scan-slice 4/0, scan-top 8/0, xcheck 1/0, flat-timing 12/0,
+   flat-skew 10/0, design-targets 9/0, flat-ir 16/0, signoff-cases 2/0
+   14 passed, 0 failed, exit 0
+
+Every figure equals run 17's and the record check passed in all four
+sign-offs (17 and 18 figures), so release 1.0's rows of ``signoff.csv``
+stay as they were: slice setup +89.7 ps at SS and hold +9.3 ps at FF, the
+top +29.1 / +8.2 ps before the ECO and +31.3 / +8.2 ps after it, virus
+power 90.83 mW, VSS 2.15% before the ECO (the listed row) and within the
+1.9% share after it. The own checks read the layouts after the ECO: flat
+setup +30.0 ps at SS and hold +8.1 ps at FF in both modes, registers 26.1 / 22.0 ps from the slices at SS / FF, 44.1 / 39.1 ps over
+both levels, flat IR 2.43% at 1.25 x (VDD at ``u_slice7``).
+This run closes run 21's open item: the top's ECO sign-off ran whole in
+the same call as the rest, and passed.
+
+Run 24, the 1.2 GHz grade (commit 3e33530)
+------------------------------------------
+
+``make signoff GRADE=1200 SIGNOFF_RECORD=--record``, 16:25 to 22:12 (5 h 47 min),
+beside run 23. It rebuilt both levels from the RTL with the IR ECOs and
+the hand-off views, and every stage figure equals run 22's: slice routed
++75.4 ps (+76.8 ps after its ECO), top placed +64.6 ps, +39.3 ps after the
+tree, +68.4 ps routed and +66.1 ps after the IR ECO, hold +7.4 ps at FF.
+
+The one call ran the build, both slice sign-offs, the slice's power runs
+and the top's sign-off before the ECO. With the top's two sign-offs and
+four power runs of both grades in sequence, the run would not have ended
+within the working session, so at 18:46, with the top's base sign-off
+running, the call's step loop was stopped (its running step went on to
+its end), and the remaining steps were run by make in the same clone and
+build, side by side: the top's two power runs in sequence, the top's ECO
+sign-off once the base sign-off had ended, and the own checks, each after
+the runs that it reads. Every step of the list ran once, with the same
+targets and settings as the call would have used.
+
+.. code-block:: text
+
+   SIGNOFF OPEN mcl_slice_1200 (not signed off): 26 passed; open: power, ir
+   SIGNOFF OPEN mcl_slice_1200_eco (not signed off): 27 passed; open: power, ir
+   virus_1200_slice, virus_1200_slice_eco: power and ir pass (0.36%, 0.24%)
+   SIGNOFF OPEN mcl_top_1200 (not signed off): 26 passed; open: power, ir, levels
+   SIGNOFF OPEN mcl_top_1200_eco (not signed off): 27 passed; open: power, ir, levels
+   virus_1200_top: power passed, ir open on the listed VSS row (2.29%)
+   virus_1200_top_eco: power and ir passed (VSS 1.80%, VDD 1.36%), goals open
+     on the listed row (1.8046 against the ECO's own 1.8)
+   equiv-slice 1/0, scan-slice 4/0, scan-top 8/0, xcheck 1/0
+   flat-timing 12/0, flat-skew 10/0, design-targets 9/0, flat-ir 16/0,
+   signoff-cases 2/0
+   16 steps, 16 passed (the sign-offs OPEN with exit 0), 0 failed
+
+The grade's levels stay open on the power and IR checks that the locked
+workload cannot run at 833 ps (doc/plan.rst, Power and IR drop at the
+grade), and the top's levels check is open because the slice's verdict is
+OPEN. Every other check passed at both levels, before and after the ECO:
+timing at 833 ps (slack check, 42 items), hold at FF in both modes, DRC,
+LVS, equivalence, the frozen check of the top's ECO and the mutants. The
+own checks gave run 22's figures: flat setup +76.8 ps at SS and hold
++7.4 ps at FF, registers 26.6 / 20.5 ps from the slices at SS / FF, 51.1 / 38.8 ps over
+both levels, SLVT 0.2% / 15.5% / 9.2% (slice, top, design), SRAMs 3.36 to
+3.37 mW, flat IR 2.56% at 1.25 x (VSS at ``u_slice3``). The top's sign-off
+figures, new in this run: setup +77.2 ps at SS and hold +7.5 ps at FF
+before the ECO, +77.1 and +7.5 ps after it; its ECO's frozen check passed
+(23 items) and its goals too (6 of 6). The sign-off configurations' power
+and IR checks stopped at once, since the locked workload ``test=virus`` is
+none of the grade's bench runs, which all carry ``period_ns=0.833``; they
+stand in signoff/pending. The top's rows of ``signoff.csv`` come from this
+run.
+
+Memory: the two calls' top sign-offs ran side by side with 40 GB of swap
+added to the machine's 47 GB, which held up to 26.4 GB at once; without
+swap, two top sign-offs side by side were killed for memory in runs 21
+and 22.
 
 Run 21, release 1.0's setting (commit 3fda828)
 ----------------------------------------------
+
+Runs 21 and 22 ran side by side without swap.
 
 .. code-block:: text
 
@@ -113,8 +200,8 @@ Release 1.0 against the grade
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 (runs 17 and 21)
-     - Grade 1200 (run 22)
+     - Release 1.0 (runs 17, 21 and 23)
+     - Grade 1200 (runs 22 and 24)
    * - Period
      - 888 ps
      - 833 ps
@@ -126,10 +213,10 @@ Release 1.0 against the grade
      - +8.3 / +8.3 ps
    * - Setup SS, func / shift, top after the ECO
      - +31.3 / +211.1 ps
-     - +76.8 / +181.9 ps (flat timing); sign-off slack passed
+     - +77.1 ps sign-off (run 24); +76.8 / +181.9 ps flat timing
    * - Hold FF, func / shift, top after the ECO
      - +8.2 / +8.2 ps
-     - +7.4 / +7.4 ps (flat timing); sign-off slack passed
+     - +7.5 ps sign-off (run 24); +7.4 / +7.4 ps flat timing
    * - Flat timing, setup SS / hold FF (func and shift)
      - +30.0 / +8.1 ps
      - +76.8 / +7.4 ps

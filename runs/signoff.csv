@@ -73,6 +73,36 @@ mcl_top,setup_slack_ns,0.029136
 mcl_top,synth_cells,94372
 mcl_top,timed_endpoints,59696
 mcl_top,wire_length_um,1.47065e+06
+mcl_top_1200,bench_chain_step_cycles,2
+mcl_top_1200,bench_latency_cycles,22
+mcl_top_1200,bench_lookups_per_kcycle,1000
+mcl_top_1200,cell_area_um2,16382
+mcl_top_1200,core_area_um2,305423
+mcl_top_1200,die_area_um2,310219
+mcl_top_1200,excepted_endpoints,382
+mcl_top_1200,exceptions,13
+mcl_top_1200,hold_slack_ns,0.007535
+mcl_top_1200,max_delays_ns,0.833
+mcl_top_1200,period_ns,0.833
+mcl_top_1200,setup_slack_ns,0.077228
+mcl_top_1200,synth_cells,96237
+mcl_top_1200,timed_endpoints,59696
+mcl_top_1200,wire_length_um,1.50867e+06
+mcl_top_1200_eco,bench_chain_step_cycles,2
+mcl_top_1200_eco,bench_latency_cycles,22
+mcl_top_1200_eco,bench_lookups_per_kcycle,1000
+mcl_top_1200_eco,cell_area_um2,16382
+mcl_top_1200_eco,core_area_um2,305423
+mcl_top_1200_eco,die_area_um2,310219
+mcl_top_1200_eco,excepted_endpoints,382
+mcl_top_1200_eco,exceptions,13
+mcl_top_1200_eco,hold_slack_ns,0.007535
+mcl_top_1200_eco,max_delays_ns,0.833
+mcl_top_1200_eco,period_ns,0.833
+mcl_top_1200_eco,setup_slack_ns,0.077133
+mcl_top_1200_eco,synth_cells,96237
+mcl_top_1200_eco,timed_endpoints,59696
+mcl_top_1200_eco,wire_length_um,1.50867e+06
 mcl_top_eco,bench_chain_step_cycles,2
 mcl_top_eco,bench_latency_cycles,22
 mcl_top_eco,bench_lookups_per_kcycle,1000
