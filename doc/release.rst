@@ -36,8 +36,10 @@ Release 1.1 adds the 1.2 GHz speed grade beside release 1.0, which it
 keeps exactly buildable. Its release commit is 3e33530: ``make signoff``
 with no setting made run 23 and ``make signoff GRADE=1200`` made run 24,
 each on a clean clone of that commit with an empty build folder
-(runs/release-1.1.rst). The RTL stays at its freeze (35bf64e) and the
-testbench as it was. Runs 21 and 22, on earlier commits, did not finish.
+(runs/release-1.1.rst). Run 25 repeated the grade's run on the same
+commit with the machine to itself and gave every figure of run 24. The RTL
+stays at its freeze (35bf64e) and the testbench as it was. Runs 21 and 22,
+on earlier commits, did not finish.
 
 What passed:
 
@@ -61,8 +63,10 @@ What is open:
   which is none of the grade's runs; the slice therefore reads SIGNOFF
   OPEN and the top's levels check is open on it. The top's ECO misses its
   own 1.8% goal by 0.005 points on VSS (1.80%, within the 1.9% share).
-* Run 24's steps after the top's base sign-off were run side by side by
-  make in the same clone and build, not in the one call.
+* In runs 24 and 25 the steps after the top's base sign-off were run by
+  make in the same clone and build, partly side by side, not in the one
+  call. In sequence the grade's call takes about 6 h 20 min on 15 cores at
+  eight threads (run 25's step times).
 
 The figures of both runs are in runs/release-1.1.rst, and the README's
 table names the run and commit of each.

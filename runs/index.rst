@@ -14,10 +14,10 @@ Records of runs 10 to 16 stand in files of their own: runs 10 to 12 in
 ``second-signoff.rst``, run 15 in ``clock-loop.rst`` and ``worst-paths.rst``,
 run 16 in ``ir-eco.rst``, run 17 in ``release.rst``, run 18 of the 1.2 GHz
 grade in ``grade-first.rst``, runs 19 and 20 in ``grade-clock.rst``, and
-the release runs 21 to 24 of release 1.1 in ``release-1.1.rst``. ``signoff.csv`` is
+the runs 21 to 25 of release 1.1 in ``release-1.1.rst``. ``signoff.csv`` is
 written by the sign-off command's ``--record``: release 1.0's rows in run
 17, the grade's slice rows in run 22 (unchanged in run 24), the grade's
-top rows in run 24.
+top rows in run 24 (equal in run 25).
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +254,16 @@ top rows in run 24.
      - 121,037 placed (top), 10,659 (slice)
      - 156,784 die (L)
    * - 24 release run 1.1, grade 1200 (3e33530)
+     - both
+     - sign-off, before and after the ECO
+     - +77.1 (top, after the ECO)
+     - 0
+     - +7.5
+     - 0
+     - 0 judged
+     - 121,699 placed (top), 10,744 (slice)
+     - 156,784 die (L)
+   * - 25 grade 1200 again, alone on the machine (3e33530)
      - both
      - sign-off, before and after the ECO
      - +77.1 (top, after the ECO)

@@ -1,12 +1,13 @@
-Release runs of release 1.1 (runs 21 to 24)
+Release runs of release 1.1 (runs 21 to 25)
 ============================================
 
 Each release run is a ``make signoff`` on a fresh clone with an empty
 build folder, at eight threads on 15 cores: with no setting (release 1.0's
 1.125 GHz), and with ``GRADE=1200`` and ``SIGNOFF_RECORD=--record``, which
 writes the grade's rows of ``signoff.csv``. Runs 23 and 24, on commit
-3e33530, are the release runs of release 1.1; runs 21 and 22, on earlier
-commits, did not finish and are kept below.
+3e33530, are the release runs of release 1.1, and run 25 repeated the
+grade's run on the same commit with the machine to itself; runs 21 and 22,
+on earlier commits, did not finish and are kept below.
 
 Run 23, release 1.0's setting (commit 3e33530)
 ----------------------------------------------
@@ -91,6 +92,73 @@ Memory: the two calls' top sign-offs ran side by side with 40 GB of swap
 added to the machine's 47 GB, which held up to 26.4 GB at once; without
 swap, two top sign-offs side by side were killed for memory in runs 21
 and 22.
+
+Run 25, the 1.2 GHz grade again (commit 3e33530)
+------------------------------------------------
+
+``make signoff GRADE=1200 SIGNOFF_RECORD=--record`` on a clean clone of
+3e33530 with an empty build folder, 22:49 to 03:38 (4 h 49 min), with no
+other run on the machine. The call built both levels with the IR ECOs and
+the hand-off views (19 minutes), ran both slice sign-offs and the slice's
+power runs, and ran the top's sign-off before the ECO to its end (23:45 to
+01:50, DRC 7,491 s of it). Its step loop was stopped at 01:30, while that
+sign-off ran, since the steps left in sequence would have ended after the
+working session. The top's ECO sign-off was started at 01:30 in the same
+clone and build, beside the base sign-off's last 21 minutes, so that two
+whole sign-offs ran at once for that time. The top's power runs and the
+own checks followed in the call's order, each after the runs that it
+reads. The machine held up to 42.4 GB of its 47 GB in use (the ECO
+sign-off beside a power run of the top), and no swap was used.
+
+.. code-block:: text
+
+   SIGNOFF OPEN mcl_slice_1200 (not signed off): 26 passed; open: power, ir
+   SIGNOFF OPEN mcl_slice_1200_eco (not signed off): 27 passed; open: power, ir
+   virus_1200_slice, virus_1200_slice_eco: power and ir pass
+   SIGNOFF OPEN mcl_top_1200 (not signed off): 26 passed; open: power, ir, levels
+   SIGNOFF OPEN mcl_top_1200_eco (not signed off): 27 passed; open: power, ir, levels
+   virus_1200_top: power passed, ir open on the listed row (VSS 2.2863%, 14.4 mV at u_slice3)
+   virus_1200_top_eco: power and ir passed, goals open on the listed row
+   equiv-slice 1/0, scan-slice 4/0, scan-top 8/0, xcheck 1/0
+   flat-timing 12/0, flat-skew 10/0, design-targets 9/0, flat-ir 16/0,
+   signoff-cases 2/0
+   16 steps, 16 passed (the sign-offs OPEN with exit 0), 0 failed
+
+Every stage figure and every figure of the checks equals run 24's: the
+top placed at +64.6 ps, +39.3 ps after the tree, +68.4 ps routed and
++66.1 ps after the IR ECO. The figures that the sign-off command wrote
+with ``--record`` equal the committed ``signoff.csv`` row for row, the
+top's included (setup +77.2 ps at SS and hold +7.5 ps at FF before the
+ECO, +77.1 and +7.5 ps after it). The own checks gave flat setup +76.8 ps
+at SS and hold +7.4 ps at FF, registers 26.6 / 20.5 ps from the slices at
+SS / FF and 51.1 / 38.8 ps over both levels, SLVT 0.2% / 15.5% / 9.2%,
+SRAMs 3.36 to 3.37 mW and flat IR 2.56% at 1.25 x (VSS at ``u_slice3``).
+
+Step times (wall clock, eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Build of both levels, ECOs and views
+     - 19 min
+   * - Slice sign-offs, before and after the ECO
+     - 13 and 14 min
+   * - Slice power runs
+     - 6 and 4 min
+   * - Top sign-off before the ECO (alone for 1 h 45 min)
+     - 2 h 5 min
+   * - Top sign-off after the ECO (beside other runs for 1 h 32 min)
+     - 2 h 6 min
+   * - Top power runs
+     - 38 and 33 min
+   * - Own checks
+     - 4 min
+
+In sequence the call takes about 6 h 20 min on this machine, and DRC is
+the last check to end in each of the top's two sign-offs. A single
+uninterrupted call of the grade has still not been run.
 
 Run 21, release 1.0's setting (commit 3fda828)
 ----------------------------------------------

@@ -67,7 +67,7 @@ release run of 1.1 with no setting (one `make signoff` on a clean clone of
 3e33530 with an empty build folder: 14 of 14 steps passed, every figure as
 in run 17, the four-state check included).
 
-The 1.2 GHz grade (run 24 on 3e33530): both levels routed at 833 ps with
+The 1.2 GHz grade (run 24 on 3e33530, repeated in run 25): both levels routed at 833 ps with
 the IR ECO and the hand-off views (`make views GRADE=1200`); every check of
 the sign-off command at both levels before and after the ECO passed except
 power, IR and, at the top, the levels check, which stand open below;
@@ -93,10 +93,12 @@ Open:
   after it, within the top's 1.9% share. The ECO's own goal of 1.8% is
   missed by 0.005 points on VSS (a listed row). The flat IR check passes at
   2.56% (1.25 x).
-- Run 24 was started as one `make signoff GRADE=1200`, but its steps after
-  the top's sign-off before the ECO were run by make side by side in the
-  same clone and build, so that it ended within the working session; a
-  single uninterrupted call of the grade has not been run.
+- Runs 24 and 25 were started as one `make signoff GRADE=1200`, but their
+  steps after the top's sign-off before the ECO were run by make in the
+  same clone and build, partly side by side, so that they ended within the
+  working session; a single uninterrupted call of the grade, about 6 h 20
+  min in sequence at eight threads (run 25), has not been run. Run 25 gave
+  every figure of run 24.
 - 1 top and 1 slice mutant of the whole draw survive, and 3 top and 2 slice
   control mutants, each with its reason in doc/verification.rst.
 
