@@ -288,8 +288,8 @@ ci-slice: equiv-slice scan-slice
 OWNCHECK := $(BUILD)/owncheck
 SIGNOFF_SLICE ?= $(BUILD)/signoff/mcl_slice$(CONFIG_SUFFIX)_eco
 SIGNOFF_TOP ?= $(BUILD)/signoff/mcl_top$(CONFIG_SUFFIX)_eco
-POWER_SLICE ?= $(BUILD)/signoff/$(call power_run,mcl_slice_eco)
-POWER_TOP ?= $(BUILD)/signoff/$(call power_run,mcl_top_eco)
+POWER_SLICE ?= $(SIGNOFF_SLICE)
+POWER_TOP ?= $(SIGNOFF_TOP)
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 flat_sessions = $(foreach mode,$(1),$(foreach corner,SS FF,$(corner):$(mode):constraints/mcl_top.$(mode).sdc:$(SIGNOFF_SLICE)/parasitics/$(corner).spef))
 .PHONY: flat-timing flat-skew design-targets flat-ir flat-timing-case flat-skew-case design-targets-case flat-ir-case
@@ -453,37 +453,20 @@ ci:
 
 # SIGN-OFF
 # Both levels from RTL to GDS, the IR ECOs and the hand-off views, the
-# sign-off command on each level before and after its ECO (the slice first,
-# since the top's runs read the slice's verdicts), then the own checks on
-# the layouts after the ECO. Every step runs, and the last line counts them.
-SIGNOFF_STEPS = views signoff-mcl_slice signoff-mcl_slice_eco $(POWER_STEPS_SLICE) signoff-mcl_top signoff-mcl_top_eco \
-  $(POWER_STEPS_TOP) \
-  equiv-slice scan-slice scan-top xcheck flat-timing flat-skew design-targets flat-ir signoff-cases
+# sign-off command on each level before and after its ECO, and the own
+# checks. The whole sign-off runs go one at a time, the slice first, since
+# the top's runs read the slice's verdicts. The own checks that read only
+# the build (equivalence, scan and four-state) run beside them, one after
+# another, and those that read the sign-off runs' layouts, parasitics,
+# power and IR drop after the ECO run last. Every step runs, and the last
+# line counts them. The schedule and each step's time and memory are in
+# runs/schedule.rst.
+SIGNOFF_JOBS ?= 12
 SIGNOFF_RUNS := mcl_slice mcl_slice_eco mcl_top mcl_top_eco
-
-# POWER AT THE GRADE'S PERIOD
-# The locked limits name the bench's virus run, which keeps the bench's own
-# 888 ps, so at the 1.2 GHz grade the sign-off configurations cannot run it
-# at 833 ps. There the power and IR drop of each layout come from runs of
-# their own (signoff/virus_1200_*.toml), judged against each level's share,
-# and the maps and the own checks read those.
-ifeq ($(GRADE),1200)
-power_run = virus_1200_$(subst mcl_,,$(1))
-POWER_STEPS_SLICE := power-mcl_slice power-mcl_slice_eco
-POWER_STEPS_TOP := power-mcl_top power-mcl_top_eco
-else
-power_run = $(1)
-endif
-POWER_RUNS := $(SIGNOFF_RUNS)
-.PHONY: $(addprefix power-,$(POWER_RUNS))
-power-mcl_slice: mcl_slice-final mcl_slice-views
-power-mcl_slice_eco: mcl_slice-eco
-power-mcl_top: mcl_top-final
-power-mcl_top_eco: mcl_top-eco
-$(addprefix power-,$(POWER_RUNS)):
-	$(SIGNOFF) run signoff/$(call power_run,$(subst power-,,$@)).toml --only power,ir,goals -j $(THREADS) \
-	  --out $(BUILD)/signoff/$(call power_run,$(subst power-,,$@))
-.PHONY: signoff maps pictures $(addprefix signoff-,$(SIGNOFF_RUNS))
+SIGNOFF_SEQUENCE := $(addprefix signoff-,$(SIGNOFF_RUNS))
+SIGNOFF_BESIDE := equiv-slice scan-slice scan-top xcheck
+SIGNOFF_AFTER := flat-timing flat-skew design-targets flat-ir signoff-cases
+.PHONY: signoff signoff-beside maps pictures $(SIGNOFF_SEQUENCE)
 
 signoff-mcl_slice: mcl_slice-final mcl_slice-views
 signoff-mcl_slice_eco: mcl_slice-eco
@@ -494,13 +477,36 @@ signoff-mcl_top_eco: mcl_top-eco
 # its suffix to each level's name.
 SIGNOFF_RECORD ?=
 config_name = $(patsubst %_eco,%$(CONFIG_SUFFIX)_eco,$(filter %_eco,$(1)))$(patsubst %,%$(CONFIG_SUFFIX),$(filter-out %_eco,$(1)))
-$(addprefix signoff-,$(SIGNOFF_RUNS)):
-	$(SIGNOFF) run signoff/$(call config_name,$(subst signoff-,,$@)).toml -j $(THREADS) $(SIGNOFF_RECORD) \
+$(SIGNOFF_SEQUENCE):
+	$(SIGNOFF) run signoff/$(call config_name,$(subst signoff-,,$@)).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 	  --out $(BUILD)/signoff/$(call config_name,$(subst signoff-,,$@))
 
+# Arguments: the steps; each step's output goes to the terminal. Prints
+# "steps: N passed, M failed" last.
+define run_steps
+	passed=0; failed=0; for step in $(1); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; echo "steps: $$passed passed, $$failed failed"
+endef
+
+signoff-beside:
+	@$(call run_steps,$(SIGNOFF_BESIDE))
+
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	@mkdir -p $(BUILD)/signoff; passed=0; failed=0; log=$(BUILD)/signoff/beside.log; \
+	echo "== views"; \
+	if $(MAKE) --no-print-directory views; then passed=1; else failed=1; echo "== views FAILED"; fi; \
+	$(MAKE) --no-print-directory signoff-beside > $$log 2>&1 & beside=$$!; \
+	for step in $(SIGNOFF_SEQUENCE); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	wait $$beside; cat $$log; \
+	set -- $$(grep -E "^steps: [0-9]+ passed, [0-9]+ failed$$" $$log | tail -1); \
+	if [ -z "$$2" ]; then echo "== signoff-beside ended without a count"; failed=$$((failed + $(words $(SIGNOFF_BESIDE)))); \
+	else passed=$$((passed + $$2)); failed=$$((failed + $$4)); fi; \
+	for step in $(SIGNOFF_AFTER); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
@@ -524,16 +530,16 @@ endef
 
 maps:
 	@mkdir -p $(BUILD)/maps
-	$(call draw_maps,$(call power_run,mcl_slice),mcl_slice)
-	$(call draw_maps,$(call power_run,mcl_slice_eco),mcl_slice)
-	$(call draw_maps,$(call power_run,mcl_top),mcl_top)
-	$(call draw_maps,$(call power_run,mcl_top_eco),mcl_top)
+	$(call draw_maps,$(call config_name,mcl_slice),mcl_slice)
+	$(call draw_maps,$(call config_name,mcl_slice_eco),mcl_slice)
+	$(call draw_maps,$(call config_name,mcl_top),mcl_top)
+	$(call draw_maps,$(call config_name,mcl_top_eco),mcl_top)
 
 # The committed pictures in runs/pictures: each level's layout after the ECO with its
 # colours reduced, and the maps as drawn. A grade's names carry its tag.
 pictures: maps
 	@for block in $(BLOCKS); do \
-	  name=$$block$(PICTURE_TAG); config=$(call power_run,$$block); \
+	  name=$$block$(PICTURE_TAG); config=$$block$(CONFIG_SUFFIX); \
 	  python3 scripts/reduce_png.py $(BUILD)/$$block/eco/$$block.png runs/pictures/$$name-final.png || exit 1; \
 	  for map in ir_vdd ir_vss power; do \
 	    cp $(BUILD)/maps/$${config}_$$map.png runs/pictures/$$name-$$map.png || exit 1; \

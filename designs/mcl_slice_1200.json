@@ -51,16 +51,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke +period_ns=0.833",
-      "+test=throughput +period_ns=0.833",
-      "+test=virus +period_ns=0.833",
-      "+test=random +seed=1 +period_ns=0.833",
-      "+test=random +seed=2 +period_ns=0.833",
-      "+test=random +seed=3 +period_ns=0.833",
-      "+test=chains +period_ns=0.833",
-      "+test=core_reset +period_ns=0.833",
-      "+test=reg_reset +period_ns=0.833",
-      "+test=regs +period_ns=0.833"
+      "+test=smoke",
+      "+test=throughput",
+      "+test=virus",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=chains",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=regs"
     ],
     "instance": "dut.u_slice0"
   },

@@ -32,17 +32,19 @@ def main():
     with open(args.design) as source:
         design = json.load(source)
 
-    # The core clock takes the grade's period, and every bench run passes
-    # it to the bench, so that the virus run's activity is the grade's.
+    # The core clock takes the grade's period. The bench runs keep release
+    # 1.0's plusargs and names: the sign-off command passes each run the
+    # first clock's period last (+period_ns), so the virus run, test=virus,
+    # runs at the grade's period under the name that the limits give it.
     clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
     if len(clocks) != 1:
         raise ValueError(f"{args.design} has {len(clocks)} entries for clk")
+    if design["clocks"][0] is not clocks[0]:
+        raise ValueError(f"clk is not the first clock of {args.design}, whose period the bench runs get")
     clocks[0]["period_ns"] = period
     clocks[0]["target_ns"] = period
-    runs = design["bench"]["plusargs"]
-    if any("period_ns=" in run for run in runs):
-        raise ValueError(f"{args.design} already sets the bench's period")
-    design["bench"]["plusargs"] = [f"{run} +period_ns={period:g}" for run in runs]
+    if any("period_ns=" in run for run in design["bench"]["plusargs"]):
+        raise ValueError(f"{args.design} sets the bench's period itself")
 
     with open(args.out, "w") as target:
         json.dump(design, target, indent=2)

@@ -13,9 +13,13 @@ keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_ord
 except = ["u_field_ram.u_macro_clock", "u_cross_ram.u_macro_clock", "u_over_ram.u_macro_clock"]
 reason = "the IR ECO moves each SRAM's clock driver out of the short row beside the macro's corner onto the nearest M5 strap pair; the drivers' moves are the change itself"
 
-# The ECO's own targets: no more than 10 ps of the closed route's setup
-# slack (+96.5 ps) and 3 ps of its hold slack (+8.3 ps) given away; its drop
-# is judged by virus_1200_slice_eco.toml
+# The ECO's own targets: a drop of at most 0.30%, and no more than 10 ps of
+# the closed route's setup slack (+96.5 ps) and 3 ps of its hold slack
+# (+8.3 ps) given away
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.30
+
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.086

@@ -10,3 +10,4 @@ name = "mcl_slice"
 lef = "build/1200/mcl_slice/views/mcl_slice.lef"
 gds = "build/1200/mcl_slice/final/mcl_slice.gds"
 lib = { slow = "build/1200/mcl_slice/views/mcl_slice_SS.lib", typical = "build/1200/mcl_slice/views/mcl_slice_TT.lib", fast = "build/1200/mcl_slice/views/mcl_slice_FF.lib" }
+report = "build/1200/signoff/mcl_slice_1200/report.json"
