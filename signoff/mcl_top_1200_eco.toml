@@ -13,17 +13,22 @@ lib = { slow = "build/1200/mcl_slice/eco_views/mcl_slice_SS.lib", typical = "bui
 report = "build/1200/signoff/mcl_slice_1200_eco/report.json"
 
 # The IR ECO adds supply stripes and bars on M9 and vias from M8 to M9 beside
-# the bump columns' stripes. Cells, clock tree and every wire from M1 to M7
+# the bump columns' stripes, and widens the VSS straps on M8 at the north end
+# of the west arm. Cells, clock tree and every wire from M1 to M7
 # stay as the closed route left them.
 [frozen]
 start = "build/1200/mcl_top/final/mcl_top.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6", "V7"]
-reason = "a metal-only ECO on the supply: new M9 stripes and bars and V8 via arrays on VSS and VDD"
+reason = "a metal-only ECO on the supply: new M9 stripes and bars and V8 via arrays on VSS and VDD, and wider VSS straps on M8 at the north end of the west arm"
 
-# The ECO's own targets: at least 50 ps of setup slack, against the closed
-# route's +66 ps in the flow, and 5 ps of hold slack; its drop is judged by
-# virus_1200_top_eco.toml
+# The ECO's own targets: a drop below the top's 1.9% share with room to
+# spare, at least 50 ps of setup slack, against the closed route's +66 ps in
+# the flow, and 5 ps of hold slack
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.8
+
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.050

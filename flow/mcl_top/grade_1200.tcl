@@ -29,3 +29,12 @@ set trunk_buffers {
 # 1.0 left at 1.71%, comes near the top's share. Its stripes are widened
 # like VSS's, toward the west, into the same gap between two columns.
 set eco_rails {VSS east VDD west}
+
+# After the wider stripes the worst VSS point stays at the north end of
+# u_slice3 (1.80%), whose west half drains along the x 24-46 um stripes to
+# the feed at y 475 um, 50 um south, or along the 1.6 um M8 straps to the
+# feed at x 76 um, y 525 um. North of the y 475 um bump row the ECO adds
+# M8 bars beside each VSS strap, from the west column's stripes to the
+# east column's, which join the stripes of the three columns to their
+# nearest feed points (doc/plan.rst, Power and IR drop at the grade).
+set eco_bars {VSS {24.0 470.0 146.0 574.02} 1.8}

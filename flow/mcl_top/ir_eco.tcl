@@ -158,6 +158,122 @@ foreach {rail side} $eco_rails {
   widen_rail $rail $side
 }
 
+# M8 BARS
+# Where a point drains along M8 to the stripes of a feed point, M8 bars of
+# the rail are added beside each of its M8 straps whose centre lies in the
+# box, one on each side, across the box's width (eco_bars: rail, box in
+# um, bar width). The straps keep the grid's 1.6 um and the bars stay
+# apart from them, since M8 is at most 2 um wide: the bar fills the gap to
+# the other rail's strap, less the 1 um spacing of wide M8 on each side.
+# Each bar meets every M9 stripe of the rail that it crosses through the
+# grid's via array. The bars join the stripes of neighbouring columns, so
+# that the current finds the nearest feed point.
+proc add_bars {rail box width} {
+  global design dbu m8 m9
+  lassign $box box_left box_bottom box_right box_top
+  set net [$design findNet $rail]
+  set straps {}
+  set stripes {}
+  set via8 ""
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        if {$via8 eq "" && [[[$sbox getBlockVia] getBottomLayer] getName] eq "M8"} {
+          set via8 [$sbox getBlockVia]
+        }
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      set x0 [expr {double([$sbox xMin]) / $dbu}]
+      set x1 [expr {double([$sbox xMax]) / $dbu}]
+      set y0 [expr {double([$sbox yMin]) / $dbu}]
+      set y1 [expr {double([$sbox yMax]) / $dbu}]
+      if {$layer eq "M8" && $x1 - $x0 > $y1 - $y0} {
+        set centre [expr {($y0 + $y1) / 2}]
+        if {$centre >= $box_bottom && $centre <= $box_top} {
+          lappend straps [list $x0 $x1 $centre [expr {$y1 - $y0}]]
+        }
+      } elseif {$layer eq "M9" && $y1 - $y0 > $x1 - $x0} {
+        lappend stripes [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  if {$via8 eq ""} {
+    error "no M8 to M9 via on $rail"
+  }
+  set via_height [expr {double([[$via8 getBBox] getDY]) / $dbu}]
+  set pitch [expr {2 * [lindex [lsort -real -increasing [strap_distances $rail]] 0]}]
+  set spacing 1.0
+  set core [$design getCoreArea]
+  set core_bottom [expr {double([$core yMin]) / $dbu}]
+  set core_top [expr {double([$core yMax]) / $dbu}]
+  set wire [odb::dbSWire_create $net ROUTED]
+  set bars 0
+  set vias 0
+  foreach strap $straps {
+    lassign $strap x0 x1 centre strap_width
+    # The other rail's straps lie half a pitch away on either side.
+    set room [expr {$pitch / 2 - $strap_width - 2 * $spacing}]
+    if {$room < $width - 1e-6 || $width < $via_height} {
+      error [format "no room for a %.1f um bar beside the %s strap at y %.2f" $width $rail $centre]
+    }
+    set left [expr {max($x0, $box_left)}]
+    set right [expr {min($x1, $box_right)}]
+    foreach side {1 -1} {
+      set near [expr {$centre + $side * ($strap_width / 2 + $spacing)}]
+      set far [expr {$near + $side * $width}]
+      set bottom [expr {min($near, $far)}]
+      set top [expr {max($near, $far)}]
+      if {$bottom < $core_bottom || $top > $core_top} continue
+      odb::dbSBox_create $wire $m8 [um $left] [um $bottom] [um $right] [um $top] STRIPE
+      incr bars
+      set y [expr {($bottom + $top) / 2}]
+      foreach stripe $stripes {
+        lassign $stripe sx0 sy0 sx1 sy1
+        set x [expr {($sx0 + $sx1) / 2}]
+        if {$x < $left || $x > $right || $y < $sy0 + 0.8 || $y > $sy1 - 0.8} continue
+        odb::dbSBox_create $wire $via8 [um $x] [um $y] STRIPE
+        incr vias
+      }
+    }
+  }
+  puts [format "IR ECO: %d M8 bars of %.1f um and %d M8 to M9 vias added on %s in x %.1f to %.1f, y %.1f to %.1f" \
+    $bars $width $vias $rail $box_left $box_right $box_bottom $box_top]
+}
+
+# Distances from the rail's M8 straps to the nearest strap of the other
+# rail, centre to centre, in um.
+proc strap_distances {rail} {
+  global design dbu
+  set centres {}
+  foreach name {VDD VSS} {
+    foreach swire [[$design findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M8"} continue
+        if {[$sbox getDX] < [$sbox getDY]} continue
+        dict lappend centres $name [expr {double([$sbox yMin] + [$sbox yMax]) / 2 / $dbu}]
+      }
+    }
+  }
+  set other [expr {$rail eq "VSS" ? "VDD" : "VSS"}]
+  set distances {}
+  foreach own [lrange [lsort -real -unique [dict get $centres $rail]] 0 9] {
+    set nearest {}
+    foreach centre [dict get $centres $other] {
+      lappend nearest [expr {abs($centre - $own)}]
+    }
+    lappend distances [lindex [lsort -real $nearest] 0]
+  }
+  return $distances
+}
+
+if {![info exists eco_bars]} {
+  set eco_bars {}
+}
+foreach {rail box width} $eco_bars {
+  add_bars $rail $box $width
+}
+
 # CLOCK BUFFERS IN THE HOT SPOT
 # Clock buffers that cluster in the worst spot would be moved apart. The
 # north end of the west arm holds the slice alone, so the count is reported.
