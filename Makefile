@@ -66,11 +66,13 @@ stage_words = $(TOOL_VERSIONS) GRADE=$(GRADE) VT=$(VT) REPAIR_VT=$(REPAIR_VT) TH
   BLACKBOXES=$($*_BLACKBOXES) RESETS=$($*_RESETS)
 
 # The sum file is rewritten only when it changes, so make sees its date move
-# only then.
+# only then. Each make writes its sums to a file of its own and renames it
+# in one step, so that the own checks that make signoff runs beside the
+# sign-off runs can check the same stages at the same time.
 define sums
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(stage_words)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$$(mktemp $(1).XXXXXX) && { sha256sum $(2); echo '$(stage_words)'; } > $$new && \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 $(BUILD)/%/synth/inputs.sha: FORCE
