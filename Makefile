@@ -541,7 +541,7 @@ maps:
 # colours reduced, and the maps as drawn. A grade's names carry its tag.
 pictures: maps
 	@for block in $(BLOCKS); do \
-	  name=$$block$(PICTURE_TAG); config=$$block$(CONFIG_SUFFIX); \
+	  name=$$block$(PICTURE_TAG); config=$${block}$(CONFIG_SUFFIX); \
 	  python3 scripts/reduce_png.py $(BUILD)/$$block/eco/$$block.png runs/pictures/$$name-final.png || exit 1; \
 	  for map in ir_vdd ir_vss power; do \
 	    cp $(BUILD)/maps/$${config}_$$map.png runs/pictures/$$name-$$map.png || exit 1; \
