@@ -6,7 +6,7 @@ were given only the requirements and the plan. Each reading worked concrete
 cases through the plan and recomputed its budgets. A second reading of the
 plan later added five reset and ordering cases (R-1 to R-5), findings
 of the implementation that changed the plan follow as I-1 to I-4, and
-the hazards of the 1.2 GHz speed grade as G-1 to G-5. Every finding
+the hazards of the 1.2 GHz speed grade as G-1 to G-7. Every finding
 below held for the plan as it then stood; the fix is now part of the
 specification, and the last column names the bench run or flow result that
 covers it.
@@ -267,4 +267,24 @@ covers it.
      - medium
      - The grade's IR ECO widens the VDD stripes as it does the VSS ones,
        toward the west, into the same gap between two bump columns.
-     - the grade's power runs before and after the ECO; flat IR
+     - the grade's sign-off power and IR before and after the ECO; flat IR
+   * - G-6
+     - The grade's bench runs passed ``+period_ns=0.833`` themselves, which
+       renamed them (``test=virus,period_ns=0.833``); the locked power
+       workload ``test=virus`` then matched none of the grade's runs, and
+       its sign-off power and IR checks could not run.
+     - medium
+     - The grade's design descriptions set only the clock's period and keep
+       release 1.0's runs; the sign-off command passes the period to every
+       run.
+     - sign-off power and IR of the grade at both levels (runs 26 and 29)
+   * - G-7
+     - After the grade's wider stripes the west half of ``u_slice3`` still
+       drains 50 um along one column's stripes, or along 1.6 um M8 straps
+       to the next column's feed point: VSS 1.80% against the ECO's own
+       1.8% goal.
+     - low
+     - M8 bars beside each VSS strap north of the last bump row join the
+       west arm's three stripe columns to their nearest feed points.
+     - IR solve of the ECO variants (run 27); the grade's ECO sign-off,
+       VSS 1.42% (run 29)

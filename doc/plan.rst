@@ -556,17 +556,19 @@ Power and IR drop at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench's clock runs at 888 ps unless a run passes ``+period_ns``. The
-grade's design descriptions (``designs/*_1200.json``, written from release
-1.0's by ``scripts/grade_design.py``) pass 833 ps to every run, but the
-limits name the power workload ``test=virus``, the run at 888 ps, so the
-grade's sign-off configurations cannot measure power at its period. Their
-power and IR checks stay in signoff/pending, and configurations of their
-own (``signoff/virus_1200_*.toml``) run the sign-off command's power and IR
-checks on the same layouts with the virus run at 833 ps, against each
-level's share as the limit. The slice's power run is no PASS, which the
-top's levels check would need to take the slices' power, so the top's
-power runs state it as ``power.macro_mw`` (11.03 mW a slice, from the
-slice's power run after its ECO). The SRAM figure for IR analysis keeps the
+sign-off command passes every bench run the period of the design's first
+clock, last, so the grade's design descriptions (``designs/*_1200.json``,
+written from release 1.0's by ``scripts/grade_design.py``) set only the
+period of ``clk`` and keep release 1.0's runs and their names. The virus
+run is then ``test=virus`` at 833 ps, the run that the limits name as the
+power workload, and the grade's sign-off configurations measure power and
+IR drop at the grade's period, as release 1.0's do at 888 ps. A first
+version of the grade passed ``+period_ns=0.833`` in each run itself, which
+renamed the runs (``test=virus,period_ns=0.833``), so that the workload
+matched none of them and the power and IR checks had to be measured by
+configurations of their own (design review, G-6). The slice's virus power
+is 11.03 mW at 833 ps, and the top's levels check takes it from the
+slice's sign-off. The SRAM figure for IR analysis keeps the
 specification's energy per access, 2.67 mW a macro at 1.2 GHz, which the
 grade's design targets check holds the SRAMs to.
 
@@ -577,3 +579,22 @@ stripes and the next column's VDD stripe, which leaves 4 um to the new VSS
 stripes (the wide-metal spacing is 1 um). Where the die's west edge leaves
 less room, two. It adds 32 stripes, 51 bars and 832 via arrays on VDD
 beside the 31 stripes, 50 bars and 813 via arrays on VSS.
+
+After the wider stripes the worst VSS point was the north end of
+``u_slice3`` at 1.80%, against the ECO's own goal of 1.8% (design review,
+G-7). The west half of that slice drains into the stripes at x 24 to
+46 um, whose nearest feed point is the bump at y 475 um, 50 um south, or
+along the 1.6 um VSS straps on M8 into the stripes at x 74 to 96 um,
+which hold the feed at y 525 um. M8 may be at most 2 um wide, so the
+straps cannot be widened far. North of the y 475 um bump row the ECO
+therefore adds two M8 bars of 1.8 um beside each VSS strap, 1 um from it
+and 1 um from the VDD straps on either side, from x 24 to 146 um, each
+tied to every VSS stripe that it crosses by the grid's via array: 19 bars
+and 228 via arrays. The bars join the stripes of the three columns, so
+that the current of the slice's west half reaches the feed at y 525 um.
+In the grade's ECO sign-off (run 29) VSS falls to 1.42%, 8.97 mV at
+``u_slice1`` and 8.94 mV at ``u_slice3`` (11.37 mV before the bars), VDD
+stays at 1.36%, and setup (+77.1 ps at SS) and hold (+7.5 ps at FF) are
+unchanged. Widening the ten straps to 4 um would have given 9.40 mV in the
+same IR solve, but M8 is at most 2 um wide (runs/release-1.1.1.rst,
+run 27).

@@ -70,3 +70,28 @@ What is open:
 
 The figures of both runs are in runs/release-1.1.rst, and the README's
 table names the run and commit of each.
+
+Release 1.1.1 (in preparation)
+==============================
+
+Release 1.1.1 signs off the 1.2 GHz grade as built in release 1.1, with no
+change to the RTL, the bench or a locked file; release 1.0 stays as it is.
+Its changes (runs/release-1.1.1.rst):
+
+* The grade's bench runs keep release 1.0's names, since the sign-off
+  command passes the grade's period to every run; the locked workload
+  ``test=virus`` is then the virus run at 833 ps, and the grade's sign-off
+  configurations run power and IR (run 26). The separate power
+  configurations of release 1.1 are gone.
+* The grade's top ECO adds M8 bars beside the VSS straps at the north end
+  of the west arm (run 27): VSS 1.42% after the ECO, against 1.80%.
+* ``make signoff`` runs the whole sign-off runs one at a time at twelve
+  jobs and the build-only own checks beside them (runs 28 and 29).
+
+In run 29, in a working checkout, the grade passed sign-off: SIGNOFF PASS
+for ``mcl_slice_1200``, ``mcl_slice_1200_eco`` and ``mcl_top_1200_eco``,
+``mcl_top_1200`` open on its listed VSS row, and every own check passed
+(``equiv-slice`` after the schedule's fix). The release runs, one
+uninterrupted ``make signoff GRADE=1200 SIGNOFF_RECORD=--record`` and one
+``make signoff`` with no setting, each from a clean checkout with an empty
+build folder, have not yet run, so this release has no release commit yet.

@@ -13,11 +13,13 @@ Records of runs 10 to 16 stand in files of their own: runs 10 to 12 in
 ``top-clock.rst``, run 13 in ``first-signoff.rst``, run 14 in
 ``second-signoff.rst``, run 15 in ``clock-loop.rst`` and ``worst-paths.rst``,
 run 16 in ``ir-eco.rst``, run 17 in ``release.rst``, run 18 of the 1.2 GHz
-grade in ``grade-first.rst``, runs 19 and 20 in ``grade-clock.rst``, and
-the runs 21 to 25 of release 1.1 in ``release-1.1.rst``. ``signoff.csv`` is
+grade in ``grade-first.rst``, runs 19 and 20 in ``grade-clock.rst``,
+the runs 21 to 25 of release 1.1 in ``release-1.1.rst``, and runs 26 to 29
+of release 1.1.1 in ``release-1.1.1.rst``. ``signoff.csv`` is
 written by the sign-off command's ``--record``: release 1.0's rows in run
 17, the grade's slice rows in run 22 (unchanged in run 24), the grade's
-top rows in run 24 (equal in run 25).
+top rows in run 24 (equal in run 25), and the grade's power figures in
+run 29.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +266,46 @@ top rows in run 24 (equal in run 25).
      - 121,699 placed (top), 10,744 (slice)
      - 156,784 die (L)
    * - 25 grade 1200 again, alone on the machine (3e33530)
+     - both
+     - sign-off, before and after the ECO
+     - +77.1 (top, after the ECO)
+     - 0
+     - +7.5
+     - 0
+     - 0 judged
+     - 121,699 placed (top), 10,744 (slice)
+     - 156,784 die (L)
+   * - 26 grade 1200, the virus run under its locked name
+     - slice
+     - sign-off after the ECO
+     - +96.5
+     - 0
+     - +8.3
+     - 0
+     - 0 judged
+     - 10,744 placed
+     - 7,924 die
+   * - 27 grade 1200, the top's ECO variants at the north end (IR solve)
+     - top
+     - IR ECO
+     - +66.1 (route stage, after the ECO)
+     - 0
+     - +25.0 (SS)
+     - 0
+     - 0
+     - 121,699 placed
+     - 156,784 die (L)
+   * - 28 grade 1200 and release 1.0, DRC time per window
+     - top
+     - DRC of the layouts after the ECO
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+     -
+   * - 29 grade 1200, make signoff at twelve jobs (710d9ad, then ea4f182)
      - both
      - sign-off, before and after the ECO
      - +77.1 (top, after the ECO)

@@ -24,6 +24,7 @@ mcl_slice_1200,excepted_endpoints,0
 mcl_slice_1200,exceptions,2
 mcl_slice_1200,hold_slack_ns,0.008288
 mcl_slice_1200,period_ns,0.833
+mcl_slice_1200,power_mw,11.032
 mcl_slice_1200,setup_slack_ns,0.096481
 mcl_slice_1200,synth_cells,8900
 mcl_slice_1200,timed_endpoints,12172
@@ -38,6 +39,7 @@ mcl_slice_1200_eco,excepted_endpoints,0
 mcl_slice_1200_eco,exceptions,2
 mcl_slice_1200_eco,hold_slack_ns,0.008282
 mcl_slice_1200_eco,period_ns,0.833
+mcl_slice_1200_eco,power_mw,11.0326
 mcl_slice_1200_eco,setup_slack_ns,0.096482
 mcl_slice_1200_eco,synth_cells,8900
 mcl_slice_1200_eco,timed_endpoints,12172
@@ -84,6 +86,7 @@ mcl_top_1200,exceptions,13
 mcl_top_1200,hold_slack_ns,0.007535
 mcl_top_1200,max_delays_ns,0.833
 mcl_top_1200,period_ns,0.833
+mcl_top_1200,power_mw,99.7221
 mcl_top_1200,setup_slack_ns,0.077228
 mcl_top_1200,synth_cells,96237
 mcl_top_1200,timed_endpoints,59696
@@ -99,6 +102,7 @@ mcl_top_1200_eco,exceptions,13
 mcl_top_1200_eco,hold_slack_ns,0.007535
 mcl_top_1200_eco,max_delays_ns,0.833
 mcl_top_1200_eco,period_ns,0.833
+mcl_top_1200_eco,power_mw,99.7196
 mcl_top_1200_eco,setup_slack_ns,0.077133
 mcl_top_1200_eco,synth_cells,96237
 mcl_top_1200_eco,timed_endpoints,59696
