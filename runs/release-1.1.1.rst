@@ -169,7 +169,10 @@ file through the same temporary name; one make failed and deleted the sum
 file, and the other ran the floorplan stage again (3 s, with a database
 equal to the one before, so no later stage ran). Commit ea4f182 gives each
 make a temporary file of its own; ``equiv-slice`` then passed (1 of 1, 6 s).
-A call with the fix has not yet run the beside steps.
+With the fix, ``make signoff-beside GRADE=1200`` ran three times at the
+same time as a make of the stages of both levels up to their ECOs and
+views: 4 of 4 steps passed each time, and no stage ran again. A whole call
+with the fix has not yet run.
 
 Step times and peak memory of the whole machine (twelve jobs; the build's
 time is run 25's at eight threads, its memory was not sampled):
