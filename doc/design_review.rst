@@ -281,7 +281,7 @@ covers it.
    * - G-7
      - After the grade's wider stripes the west half of ``u_slice3`` still
        drains 50 um along one column's stripes, or along 1.6 um M8 straps
-       to the next column's feed point: VSS 1.80% against the ECO's own
+       to the next column's feed point: VSS 1.80% (run 25) against the ECO's own
        1.8% goal.
      - low
      - M8 bars beside each VSS strap north of the last bump row join the

@@ -567,7 +567,7 @@ version of the grade passed ``+period_ns=0.833`` in each run itself, which
 renamed the runs (``test=virus,period_ns=0.833``), so that the workload
 matched none of them and the power and IR checks had to be measured by
 configurations of their own (design review, G-6). The slice's virus power
-is 11.03 mW at 833 ps, and the top's levels check takes it from the
+is 11.03 mW at 833 ps (runs 26 and 29), and the top's levels check takes it from the
 slice's sign-off. The SRAM figure for IR analysis keeps the
 specification's energy per access, 2.67 mW a macro at 1.2 GHz, which the
 grade's design targets check holds the SRAMs to.
@@ -581,7 +581,7 @@ less room, two. It adds 32 stripes, 51 bars and 832 via arrays on VDD
 beside the 31 stripes, 50 bars and 813 via arrays on VSS.
 
 After the wider stripes the worst VSS point was the north end of
-``u_slice3`` at 1.80%, against the ECO's own goal of 1.8% (design review,
+``u_slice3`` at 1.80% (run 25), against the ECO's own goal of 1.8% (design review,
 G-7). The west half of that slice drains into the stripes at x 24 to
 46 um, whose nearest feed point is the bump at y 475 um, 50 um south, or
 along the 1.6 um VSS straps on M8 into the stripes at x 74 to 96 um,
@@ -593,7 +593,7 @@ tied to every VSS stripe that it crosses by the grid's via array: 19 bars
 and 228 via arrays. The bars join the stripes of the three columns, so
 that the current of the slice's west half reaches the feed at y 525 um.
 In the grade's ECO sign-off (run 29) VSS falls to 1.42%, 8.97 mV at
-``u_slice1`` and 8.94 mV at ``u_slice3`` (11.37 mV before the bars), VDD
+``u_slice1`` and 8.94 mV at ``u_slice3`` (11.37 mV before the bars, run 25), VDD
 stays at 1.36%, and setup (+77.1 ps at SS) and hold (+7.5 ps at FF) are
 unchanged. Widening the ten straps to 4 um would have given 9.40 mV in the
 same IR solve, but M8 is at most 2 um wide (runs/release-1.1.1.rst,

@@ -84,7 +84,8 @@ Its changes (runs/release-1.1.1.rst):
   configurations run power and IR (run 26). The separate power
   configurations of release 1.1 are gone.
 * The grade's top ECO adds M8 bars beside the VSS straps at the north end
-  of the west arm (run 27): VSS 1.42% after the ECO, against 1.80%.
+  of the west arm (run 27): VSS 1.42% after the ECO in run 29, against
+  1.80% in run 25.
 * ``make signoff`` runs the whole sign-off runs one at a time at twelve
   jobs and the build-only own checks beside them (runs 28 and 29).
 
