@@ -89,10 +89,12 @@ Its changes (runs/release-1.1.1.rst):
 * ``make signoff`` runs the whole sign-off runs one at a time at twelve
   jobs and the build-only own checks beside them (runs 28 and 29).
 
-In run 29, in a working checkout, the grade passed sign-off: SIGNOFF PASS
-for ``mcl_slice_1200``, ``mcl_slice_1200_eco`` and ``mcl_top_1200_eco``,
-``mcl_top_1200`` open on its listed VSS row, and every own check passed
-(``equiv-slice`` after the schedule's fix). The release runs, one
-uninterrupted ``make signoff GRADE=1200 SIGNOFF_RECORD=--record`` and one
-``make signoff`` with no setting, each from a clean checkout with an empty
-build folder, have not yet run, so this release has no release commit yet.
+In run 29, in a working checkout, the grade passed sign-off. The
+grade's release run, run 30, is one uninterrupted ``make signoff
+GRADE=1200 SIGNOFF_RECORD=--record`` on a clean clone of 7930259 with an
+empty build folder (3 h 57 min): SIGNOFF PASS for ``mcl_slice_1200``,
+``mcl_slice_1200_eco`` and ``mcl_top_1200_eco``, ``mcl_top_1200`` open on
+its listed VSS row before the ECO, and 14 of 14 steps passed, every figure
+equal to run 29's. Release 1.0's release run on the same commit, one
+``make signoff`` with no setting, has not yet run, so 7930259 is the
+release commit only once that run has passed.

@@ -14,12 +14,12 @@ Records of runs 10 to 16 stand in files of their own: runs 10 to 12 in
 ``second-signoff.rst``, run 15 in ``clock-loop.rst`` and ``worst-paths.rst``,
 run 16 in ``ir-eco.rst``, run 17 in ``release.rst``, run 18 of the 1.2 GHz
 grade in ``grade-first.rst``, runs 19 and 20 in ``grade-clock.rst``,
-the runs 21 to 25 of release 1.1 in ``release-1.1.rst``, and runs 26 to 29
+the runs 21 to 25 of release 1.1 in ``release-1.1.rst``, and runs 26 to 30
 of release 1.1.1 in ``release-1.1.1.rst``. ``signoff.csv`` is
 written by the sign-off command's ``--record``: release 1.0's rows in run
 17, the grade's slice rows in run 22 (unchanged in run 24), the grade's
 top rows in run 24 (equal in run 25), and the grade's power figures in
-run 29.
+run 29 (equal in run 30).
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +368,13 @@ the south arm came out about 30 ps shorter than the west arm's. Setup is met
 remain where M6 via pads on the slice pins meet the slice abstract's blockage
 in the channel under slice 2. The next run balances the leaves on routed
 parasitics before detailed routing and keeps top M6 off the slices' pin edges.
+   * - 30 grade 1200, release run of 1.1.1 (7930259, clean clone, empty build folder)
+     - both
+     - RTL to GDS, ECOs, sign-off before and after the ECO, own checks
+     - +77.1 (top, after the ECO)
+     - 0
+     - +7.5
+     - 0
+     - 0 judged
+     - 121,699 placed (top), 10,744 (slice)
+     - 156,784 die (L)

@@ -1,11 +1,11 @@
-Runs of release 1.1.1 (runs 26 to 29)
+Runs of release 1.1.1 (runs 26 to 30)
 =====================================
 
 Release 1.1.1 signs off the 1.2 GHz grade as built in release 1.1. These
 runs decided its four changes: the grade's bench runs keep release 1.0's
 names (run 26), M8 bars at the north end of the west arm in the top's IR
 ECO (run 27), where the top's DRC time goes (run 28), and the schedule of
-``make signoff`` (run 29). The RTL stays at its freeze (35bf64e), the bench
+``make signoff`` (run 29). Run 30 is the grade's release run. The RTL stays at its freeze (35bf64e), the bench
 and the locked limits as they were.
 
 Run 26, the grade's virus run under its locked name (commit 5eae333 with the new design descriptions)
@@ -215,3 +215,70 @@ call therefore takes about 3 h 50 min (19 min of build and 3 h 30 min
 here), against about 6 h 20 min in run 25; release 1.0's call runs the
 same steps. The 3 h 30 min were measured: 05:29 to 08:58, with the
 machine's memory at most 35.5 GB and no swap in use.
+
+Run 30, the grade's release run (commit 7930259, clean clone, empty build folder)
+--------------------------------------------------------------------------------
+
+One uninterrupted ``make signoff GRADE=1200 SIGNOFF_RECORD=--record`` in
+a fresh clone of 7930259 with an empty build folder, 10:03 to 14:00
+(3 h 57 min), with nothing else running on the machine. It built both
+levels from the RTL with the IR ECOs and the hand-off views, ran the four
+whole sign-off runs one at a time at twelve jobs with the build-only own
+checks beside the slice's, and the own checks on the layouts after them.
+``scripts/sample_usage.py`` sampled the machine every 15 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS mcl_slice_1200: 27 passed
+   SIGNOFF PASS mcl_slice_1200_eco: 28 passed
+   SIGNOFF OPEN mcl_top_1200 (not signed off): 27 passed; open: ir
+   SIGNOFF PASS mcl_top_1200_eco: 29 passed
+   equiv-slice 1/0, scan-slice 4/0, scan-top 8/0, xcheck 1/0 (beside)
+   flat-timing 12/0, flat-skew 10/0, design-targets 9/0, flat-ir 16/0,
+   signoff-cases 2/0
+   14 passed, 0 failed
+
+Every figure equals run 29's: slice setup +96.5 ps and hold +8.3 ps, IR
+0.36% before and 0.24% after its ECO, virus power 11.03 mW; top setup
++77.2 ps before and +77.1 ps after the ECO, hold +7.5 ps, VSS 2.29% before
+the ECO (the listed row) and 1.42% after it (8.97 mV at ``u_slice1``),
+virus power 99.72 mW with the slices, leakage of the top's own cells
+2.72 mW at SS, no DRC fault. ``--record`` wrote the same figures, so
+``signoff.csv`` did not change; the record check is not applicable in a
+recording run. The own checks: flat setup +76.8 ps at SS and hold +7.4 ps
+at FF, registers 26.7 / 20.4 ps from the slices at SS / FF and 51.1 /
+38.8 ps over both levels, SLVT 0.2% / 15.5% / 9.2%, SRAMs 3.36 to
+3.37 mW, flat IR 2.08% at 1.25 x (VSS at ``u_slice1``). The two make
+processes of the schedule ran side by side without a fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Peak memory
+   * - Build of both levels, ECOs and views
+     - 19 min
+     - 4.9 GB
+   * - Slice sign-off before the ECO, with the build-only own checks beside
+     - 9.2 min
+     - 9.2 GB
+   * - Slice sign-off after the ECO
+     - 8.7 min
+     - 8.9 GB
+   * - Top sign-off before the ECO (DRC 5,069 s, clocks 5,816 s)
+     - 1 h 37 min
+     - 33.2 GB
+   * - Top sign-off after the ECO (DRC 5,967 s, clocks 6,038 s)
+     - 1 h 41 min
+     - 38.5 GB
+   * - Own checks on the layouts after the ECO
+     - 2.2 min
+     - 1.9 GB
+
+The call took 3 h 57 min against the 3 h 50 min that run 29 predicted;
+the top's run before the ECO took 11 minutes longer than in run 29 (its
+clocks check 5,816 s), and the run after the ECO peaked at 38.5 GB against
+35.5 GB, still 8.5 GB below the machine's 47 GB with no swap in use.
+Release 1.0's release call (``make signoff`` with no setting, never beside
+the grade's) has not yet run.

@@ -20,38 +20,38 @@ own check passed). Release 1.1 adds a 1.2 GHz speed grade of the same RTL,
 outline and bench (`make signoff GRADE=1200`). In release 1.1 its power and
 IR checks could not run; since then the grade's bench runs keep release
 1.0's names, so that the locked virus workload runs at 833 ps, and its top
-ECO adds M8 bars at the north end of the west arm. In run 29 (one
-`make signoff GRADE=1200` on commit 710d9ad, with the build of earlier runs
-and a fix of the schedule, ea4f182, made during it) the grade passed
-sign-off: SIGNOFF PASS for `mcl_slice_1200`, `mcl_slice_1200_eco` and
-`mcl_top_1200_eco`, and `mcl_top_1200` open on its listed VSS row before
-the ECO. Release 1.1.1's release runs from a clean checkout are still to
-be made (see Closed and open). The releases are described in
+ECO adds M8 bars at the north end of the west arm. In run 30, one
+uninterrupted `make signoff GRADE=1200` on a clean clone of commit 7930259
+with an empty build folder, the grade is signed off: SIGNOFF PASS for
+`mcl_slice_1200`, `mcl_slice_1200_eco` and `mcl_top_1200_eco`,
+`mcl_top_1200` open on its listed VSS row before the ECO, and every own
+check passed. Release 1.0's release run on that commit is still to be made
+(see Closed and open). The releases are described in
 doc/release.rst. SRAM figures rest on the
 SRAM's typical-only view and are estimates.
 
 | Target | Specification | Release 1.0, 1.125 GHz | Grade 1200, 1.2 GHz | Run |
 |---|---|---|---|---|
-| Core clock, SS | 888 ps / 833 ps | slice +89.7 ps, top +31.3 ps (sign-off, after the ECO) | slice +96.5 ps, top +77.1 ps (sign-off, after the ECO) | runs 23 and 29 |
-| Hold, FF | met | slice +9.3 ps, top +8.2 ps (sign-off, after the ECO) | slice +8.3 ps, top +7.5 ps (sign-off, after the ECO) | runs 23 and 29 |
+| Core clock, SS | 888 ps / 833 ps | slice +89.7 ps, top +31.3 ps (sign-off, after the ECO) | slice +96.5 ps, top +77.1 ps (sign-off, after the ECO) | runs 23 and 30 |
+| Hold, FF | met | slice +9.3 ps, top +8.2 ps (sign-off, after the ECO) | slice +8.3 ps, top +7.5 ps (sign-off, after the ECO) | runs 23 and 30 |
 | Latency, no conflicts or chains | at most 28 cycles | 22 cycles | 22 cycles | bench `smoke`, runs 23 and 24 |
 | Throughput, uniform keys, no chains | at least 850 per 1,000 cycles | 1,000 | 1,000 | bench `throughput`, runs 23 and 24 |
 | Chain step | 2 cycles | 2 cycles | 2 cycles | bench `chains`, runs 23 and 24 |
 | Virus accepts a lookup every cycle | every cycle after warm-up | every cycle of 3,000 | every cycle of 3,000 | bench `virus`, runs 23 and 24 |
-| Skew through the hierarchy | 100 ps | 44.1 ps (SS), 39.1 ps (FF) | 51.1 ps (SS), 38.8 ps (FF) | `make flat-skew`, runs 23 and 29 |
-| Top registers against the slices (plan) | 30 ps | 26.1 ps (SS), 22.0 ps (FF) | 26.7 ps (SS), 20.4 ps (FF) | `make flat-skew`, runs 23 and 29 |
-| Flat timing, setup SS / hold FF | met | +30.0 ps / +8.1 ps | +76.8 ps / +7.4 ps | `make flat-timing`, runs 23 and 29 |
+| Skew through the hierarchy | 100 ps | 44.1 ps (SS), 39.1 ps (FF) | 51.1 ps (SS), 38.8 ps (FF) | `make flat-skew`, runs 23 and 30 |
+| Top registers against the slices (plan) | 30 ps | 26.1 ps (SS), 22.0 ps (FF) | 26.7 ps (SS), 20.4 ps (FF) | `make flat-skew`, runs 23 and 30 |
+| Flat timing, setup SS / hold FF | met | +30.0 ps / +8.1 ps | +76.8 ps / +7.4 ps | `make flat-timing`, runs 23 and 30 |
 | Clock insertion of the top's registers, SS / FF | (none) | 646 / 372 ps | 507 / 328 ps (route stage; 641 / 366 ps there in release 1.0) | sign-off, runs 21 and 22 |
-| Static IR drop at 1.25 x virus | 3% per rail | 2.43% (VDD at slice 7) | 2.08% (VSS at slice 1) | `make flat-ir`, runs 23 and 29 |
-| IR drop at 1.0 x, slice / top share | 0.5% / 1.9% | 0.23% / 1.71% (2.15% before the ECO) | 0.24% / top VDD 1.36%, VSS 1.42% (1.84% and 2.29% before the ECO) | sign-off, runs 23 and 29 |
-| Virus power, top with slices (estimate) | (none) | 90.8 mW | 99.7 mW | sign-off, runs 23 and 29 |
-| SRAM power in the virus run | at least 2.5 mW / 2.67 mW (estimate) | 3.16 to 3.17 mW | 3.36 to 3.37 mW (at least 2.67 mW) | `make design-targets`, runs 23 and 29 |
-| Slice utilization | 53% | 53.0% | 52.9% | `make design-targets`, runs 23 and 29 |
-| Channels between slices | at most 12 um | 11.88 um (west), 11.83 um (south) | the same | `make design-targets`, runs 23 and 29 |
-| SLVT share, slice / top / design | at most 25% of cells | 0% | 0.2% / 15.5% / 9.2% | `make design-targets`, runs 23 and 29 |
-| Cells at synthesis, slice / top | at most 24,000 / 190,000 | 8,884 / 94,372 | 8,900 / 96,245 (synthesis report) | runs 23 and 29 |
-| Die area at RTL freeze, slice / top | at most 7,925 / 310,220 um2 | 7,924 / 310,219 um2 (L 156,784 um2) | the same | runs 23 and 29 |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 supply | as specified | as specified | runs 23 and 29 |
+| Static IR drop at 1.25 x virus | 3% per rail | 2.43% (VDD at slice 7) | 2.08% (VSS at slice 1) | `make flat-ir`, runs 23 and 30 |
+| IR drop at 1.0 x, slice / top share | 0.5% / 1.9% | 0.23% / 1.71% (2.15% before the ECO) | 0.24% / top VDD 1.36%, VSS 1.42% (1.84% and 2.29% before the ECO) | sign-off, runs 23 and 30 |
+| Virus power, top with slices (estimate) | (none) | 90.8 mW | 99.7 mW | sign-off, runs 23 and 30 |
+| SRAM power in the virus run | at least 2.5 mW / 2.67 mW (estimate) | 3.16 to 3.17 mW | 3.36 to 3.37 mW (at least 2.67 mW) | `make design-targets`, runs 23 and 30 |
+| Slice utilization | 53% | 53.0% | 52.9% | `make design-targets`, runs 23 and 30 |
+| Channels between slices | at most 12 um | 11.88 um (west), 11.83 um (south) | the same | `make design-targets`, runs 23 and 30 |
+| SLVT share, slice / top / design | at most 25% of cells | 0% | 0.2% / 15.5% / 9.2% | `make design-targets`, runs 23 and 30 |
+| Cells at synthesis, slice / top | at most 24,000 / 190,000 | 8,884 / 94,372 | 8,903 / 96,245 (synthesis report) | runs 23 and 30 |
+| Die area at RTL freeze, slice / top | at most 7,925 / 310,220 um2 | 7,924 / 310,219 um2 (L 156,784 um2) | the same | runs 23 and 30 |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 supply | as specified | as specified | runs 23 and 30 |
 | Mutants caught, top / slice | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | the same bench and RTL | CI on d9656b7 |
 
 ## Closed and open
@@ -72,15 +72,15 @@ release run of 1.1 with no setting (one `make signoff` on a clean clone of
 3e33530 with an empty build folder: 14 of 14 steps passed, every figure as
 in run 17, the four-state check included).
 
-The 1.2 GHz grade: both levels routed at 833 ps with the IR ECO and the
-hand-off views (`make views GRADE=1200`). In run 29 (`make signoff
-GRADE=1200` on 710d9ad, runs/release-1.1.1.rst) the sign-off command
-passed the slice before and after its ECO and the top after its ECO
-(SIGNOFF PASS, power and IR at 833 ps included: slice 0.24%, top VDD 1.36%
-and VSS 1.42% after the ECOs), and every own check passed (flat timing
-+76.8 / +7.4 ps, flat skew, design targets, flat IR 2.08%, scan shift,
-four-state, and the slice's equivalence when run again after the
-schedule's fix ea4f182).
+The 1.2 GHz grade is signed off: in run 30 (runs/release-1.1.1.rst), one
+uninterrupted `make signoff GRADE=1200 SIGNOFF_RECORD=--record` on a clean
+clone of 7930259 with an empty build folder (3 h 57 min), the sign-off
+command passed the slice before and after its ECO and the top after its
+ECO (SIGNOFF PASS, power and IR at 833 ps included: slice 0.24%, top VDD
+1.36% and VSS 1.42% after the ECOs), and all 14 steps passed, the own
+checks included (flat timing +76.8 / +7.4 ps, flat skew, design targets,
+flat IR 2.08%, scan shift, four-state, the slice's equivalence). The
+figures equal those of run 29 on 710d9ad.
 
 Open:
 
@@ -88,15 +88,10 @@ Open:
   share, and the grade's 2.29% (run 29). Both stay in signoff/pending,
   since the base configurations judge the layouts before the ECO; the ECO
   configurations pass.
-- The grade's sign-off of run 29 ran in a working checkout with the build
-  of earlier runs, and one of its steps (`equiv-slice`, beside the slice's
-  sign-off) failed on a fault of the schedule that ea4f182 fixes; it passed
-  when run again. Release 1.1.1 needs one uninterrupted `make signoff
-  GRADE=1200 SIGNOFF_RECORD=--record` from a clean checkout with an empty
-  build folder, then one `make signoff` with no setting; neither has run.
-  From run 29's step times the grade's call should take about 3 h 50 min
-  (runs/release-1.1.1.rst, run 29); a single uninterrupted call of the
-  grade has not yet run to its end.
+- Release 1.1.1 also needs one uninterrupted `make signoff` with no
+  setting on 7930259 from a clean checkout with an empty build folder,
+  never beside the grade's; it has not yet run, so the release has no
+  release commit yet (doc/release.rst).
 - 1 top and 1 slice mutant of the whole draw survive, and 3 top and 2 slice
   control mutants, each with its reason in doc/verification.rst.
 
