@@ -447,9 +447,11 @@ loads the tables.
 access before the read of ``PORT_STATUS`` itself: 1 if it was aborted. Bit 1 is
 set when a write to ``CLEAR`` starts and cleared when a write to ``CLEAR``
 completes without abort. A 1 after an aborted access means that the tables may
-hold random or partly cleared entries, and the clear must be issued again. An access to ``PORT_STATUS`` is answered without
-the core, at the rising edge of ``reg_clk`` that takes its request, so
-``reg_ack`` is high from that edge on. It is never aborted, and it clears bit
+hold random or partly cleared entries, and the clear must be issued again.
+Neither reset clears bit 1, and after power-up it is undefined until the port
+takes the first write to ``CLEAR``. An access to ``PORT_STATUS`` is answered
+without the core, at the rising edge of ``reg_clk`` that takes its request,
+so ``reg_ack`` is high from that edge on. It is never aborted, and it clears bit
 0, so a second read returns bit 0 clear. A write to ``PORT_STATUS`` is
 ignored.
 
@@ -480,22 +482,40 @@ offered then is accepted and resolved normally.
 A register access that the core reset cuts, or that is requested while the
 core is in reset or leaving it, is completed on the ``reg_clk`` side with
 ``reg_ack`` and bit 0 of ``PORT_STATUS`` set. Such an access may have taken
-effect or not, and it is never executed twice. The register side answers
-accesses as aborted from the time it sees the core reset until the core has
-left reset and seen the request low; this takes at most 12 cycles of
-``reg_clk`` after ``rst_n`` rises, and lasts until after ``STATUS`` bit 1 is
-set, so no access holds the block before ``req_ready`` rises, and the first
-access that the core executes reads that bit set. With ``res_ready`` high,
-every access is acknowledged within 400 ``reg_clk`` cycles of ``reg_req``
-rising.
+effect or not, and it is never executed twice. A table command cut in this
+way has written the entry that was staged before the reset, or nothing. The
+register side answers accesses as aborted from the time it sees the core
+reset until the core has left reset, an access has been answered as aborted,
+and the core has seen the request low. This lasts until after ``STATUS``
+bit 1 is set, so no access holds the block before ``req_ready`` rises, and
+the first access that the core executes reads that bit set. With
+``res_ready`` high, every access is acknowledged within 400 ``reg_clk``
+cycles of ``reg_req`` rising.
+
+Every core reset, the one at power-up included, is reported in this way.
+When the reset cuts no access and none is requested while the core is in
+reset or leaving it, the next access to reach the core is aborted, however
+late it comes. Once an access has been answered as aborted, and with no
+``reg_rst_n`` since ``rst_n`` fell, every access whose ``reg_req`` rises
+after the 12th rising edge of ``reg_clk`` that follows the rise of ``rst_n``
+is executed. A ``PORT_STATUS`` access never
+reaches the core. After an aborted access, software writes ``GROUP_LEN``
+and ``CHAIN_LIMIT`` again where it had changed them, writes
+``TABLE_INDEX``, ``TABLE_WDATA_LO`` and ``TABLE_WDATA_HI`` again before it
+repeats a table command, and then repeats the access. The first access after
+power-up is therefore aborted, and software issues its first ``CLEAR`` until
+``PORT_STATUS`` bit 0 reads 0.
 
 Register port reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low, falling asynchronously with
-``reg_rst_n``, and the port takes no request. The reset clears
-``PORT_STATUS``. An access that the core has already started is completed by
-the core without an acknowledge, and its effect stands. A request made after
+``reg_rst_n``, and the port takes no request. The reset clears bit 0 of
+``PORT_STATUS`` and keeps bit 1, because a clear that the core has taken goes
+on and may still be cut by a core reset. A core reset that the register side
+has not yet reported is still reported on the next access. An access that
+the core has already started is completed by the core without an
+acknowledge, and its effect stands. A request made after
 ``reg_rst_n`` rises is a new access, executed once and acknowledged normally.
 The port takes no request at the first three rising edges of ``reg_clk`` after
 ``reg_rst_n`` rises; it takes a request at the first rising edge, from the

@@ -50,8 +50,9 @@ meet an edge of ``clk`` and the two clocks drift through every phase.
 Every run applies both resets (the ``regs`` run after six ``reg_clk`` cycles
 with both high), releases ``reg_rst_n`` and then ``rst_n``, waits
 12 ``reg_clk`` cycles so that accesses are no longer answered as aborted, and
-issues ``CLEAR`` before anything else. Its acknowledge is waited for and
-``PORT_STATUS`` must read 0 after it. Gate-level runs start the SRAMs from
+issues ``CLEAR`` before anything else. That first access reports the power-up
+core reset, so ``PORT_STATUS`` must read 3 after it; the clear is repeated,
+and ``PORT_STATUS`` must then read 0. Gate-level runs start the SRAMs from
 random data, so no run may read a table before this clear.
 
 Lookups
@@ -208,8 +209,11 @@ Runs
        every cycle; ``STATUS`` reads from the first ``reg_clk`` cycle after
        ``rst_n`` rises; an access in the first ``reg_clk`` cycle after ``rst_n``
        rises; a ``GROUP_LEN`` write 0 to 14 ``reg_clk`` cycles after
-       ``rst_n`` rises; ``rst_n`` during a clear; both resets with
-       ``test_mode`` at 1, then both in functional mode and a clear
+       ``rst_n`` rises, alone and after a ``STATUS`` read; ``rst_n`` during a
+       clear; both resets with ``test_mode`` at 1, then both in functional
+       mode and a clear; ``rst_n`` between the staging writes and
+       ``TABLE_CMD``; ``rst_n`` between accesses after ``GROUP_LEN`` and
+       ``CHAIN_LIMIT`` writes
      - see below
      - DR-1, DR-7, DR-8, DR-9, R-1, R-3, R-5
    * - ``reg_reset``
@@ -219,7 +223,8 @@ Runs
        ``reg_rst_n``; ``reg_rst_n`` during a clear; a ``GROUP_LEN`` write cut
        by ``reg_rst_n`` at 21 times from 0.3 to 11.3 ns after its request;
        ``PORT_STATUS`` reads first seen at the third, fourth and fifth
-       ``reg_clk`` edge after ``reg_rst_n`` rises
+       ``reg_clk`` edge after ``reg_rst_n`` rises; a clear cut by
+       ``reg_rst_n`` and then by ``rst_n``, and by both within 2 ns
      - see below
      - DR-8, R-2
    * - ``regs``
@@ -291,10 +296,31 @@ Core reset
   return 2, and one must come within 25 pairs.
 * The access in the first ``reg_clk`` cycle after ``rst_n`` rises must be
   reported as aborted, and the ``GROUP_LEN`` it writes reads either value.
-* A ``GROUP_LEN`` write whose request rises 12 ``reg_clk`` cycles or more
+* A ``GROUP_LEN`` write 0 to 14 ``reg_clk`` cycles after ``rst_n`` rises,
+  made alone, is the first access after the reset and must be reported as
+  aborted at every offset. Made after a ``STATUS`` read at the release, which
+  the reset aborts, a write whose request rises 12 ``reg_clk`` cycles or more
   after ``rst_n`` rose must not be reported as aborted. A write that is not
   aborted must read back, and an aborted one leaves either value. The run
   prints the latest offset that was aborted.
+* Wherever a reset cut no access (a cut access that the core had already
+  executed, the phase resets without a table write, the one-cycle pulses),
+  two ``PORT_STATUS`` reads find nothing to report and the next access must
+  be reported as aborted.
+* Staging through a core reset: a route runs through index 0 of slice 0's
+  field array, and a second source of the route is staged for a slice from
+  1 to 7 (drawn by the seed), each staging write executed. ``rst_n`` is low
+  for 10 cycles with the port idle, and ``TABLE_CMD`` = 1 follows 16
+  ``reg_clk`` cycles after the release. It must be reported as aborted, the
+  route's entry must be unchanged, and the staged entry old or new. Staged
+  again and repeated, the command must write the entry, and lookups through
+  both sources must resolve to the route.
+* Configuration through a core reset between accesses: ``GROUP_LEN`` and
+  ``CHAIN_LIMIT`` set away from their defaults, ``rst_n`` for 1 to 20 cycles
+  with the port idle, and up to 200 cycles more; two ``PORT_STATUS`` reads
+  must read 0, and the ``GROUP_LEN`` read (or, in the second round, the
+  ``CHAIN_LIMIT`` write) after them must be reported as aborted. Both are
+  written again and read back, and lookups resolve with them.
 * With ``test_mode`` at 1, ``req_ready``, ``res_valid`` and ``reg_ack`` are low
   while the resets are low (the checks of every run, and once more three
   ``reg_clk`` edges in). After both resets in functional mode and a clear,
@@ -305,14 +331,25 @@ Core reset
 Register port reset
 ^^^^^^^^^^^^^^^^^^^
 
-* After ``reg_rst_n``, ``PORT_STATUS`` reads 0.
+* After ``reg_rst_n`` with no clear pending, ``PORT_STATUS`` reads 0.
 * The write that follows a cut read is acknowledged once, reads back with its
   data, and a lookup queued right after its acknowledge must see it.
   ``TABLE_RDATA`` then holds either its earlier value or the entry that the cut
   read would have returned.
 * A cut table write leaves the old or the new entry.
-* A clear cut by ``reg_rst_n`` still clears, ``PORT_STATUS`` reads 0 at once,
-  and lookups after it miss.
+* A clear cut by ``reg_rst_n`` still clears, ``PORT_STATUS`` reads 2 at once,
+  since the port saw no clear complete, and lookups after it miss. The
+  repeated clear gives 0.
+* A clear cut by ``reg_rst_n`` 20 cycles after ``req_ready`` fell for it and
+  then by a five-cycle ``rst_n`` 100 cycles after the release, inside the
+  zeroing cycles, over 64 entries written before; and at three points drawn
+  by the seed, both resets within 2 ns of each other, 20 to 100 cycles after
+  ``req_ready`` fell, ``rst_n`` low 5 to 24 cycles and ``reg_rst_n`` 1.5 to
+  3.5 ``reg_clk`` cycles, over 32 entries. The cut clear gets no
+  acknowledge; ``PORT_STATUS`` must read 2, the next access must be reported
+  as aborted (``PORT_STATUS`` 3) and ``STATUS`` read 2; each entry reads its
+  old value or 0, and ``PORT_STATUS`` still reads 2 after the table reads.
+  The repeated clear gives 0 and zeroed entries, and lookups follow.
 * A ``GROUP_LEN`` write cut by ``reg_rst_n`` at any of 21 times after its
   request, before or after the core has taken it, leaves the old or the new
   value, ``PORT_STATUS`` reads 0 after it, the next access is acknowledged,
@@ -370,7 +407,8 @@ Registers
      - writes ignored; kept through ``rst_n``
    * - ``PORT_STATUS``
      - 0 after normal accesses and writes ignored; 1 after an access made
-       while ``rst_n`` is low, then 0 on the next read
+       while ``rst_n`` is low, then 0 on the next read; 1 after the first
+       access that follows a reset that aborted none
    * - tables
      - write and read back of arrays 0 to 2 in two slices; array 3 reads 0 and
        a write to it, also through ``TABLE_CMD`` = all ones, changes no entry

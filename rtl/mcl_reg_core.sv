@@ -262,9 +262,10 @@ module mcl_reg_core (
       end
 
       case (state)
-        // The flag clears only after reg_clk has echoed it with its request
-        // low, and no sooner than 16 cycles after reset, so that an echo left
-        // over from an earlier reset can never be taken for a fresh one.
+        // The flag clears only after reg_clk has answered an access as
+        // aborted under it and echoed it with its request low, and no sooner
+        // than 16 cycles after reset, so that an echo left over from an
+        // earlier reset can never be taken for a fresh one.
         CORE_IDLE: begin
           if (core_abort) begin
             if (abort_age != 4'd15) begin

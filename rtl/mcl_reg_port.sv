@@ -38,6 +38,9 @@ module mcl_reg_port (
   logic clear_pending;    // PORT_STATUS bit 1
   logic start;
   logic clearing;
+  logic abort_now;
+  logic clear_taken;
+  logic clear_done;
 
   // SYNCHRONIZERS
   mcl_sync u_ack_sync (
@@ -67,6 +70,28 @@ module mcl_reg_port (
 
   assign clearing = port_write && port_address == ADDRESS_CLEAR;
 
+  // CLEAR PENDING
+  // Kept through a port reset, because the core goes on with a clear that it
+  // has taken, and a core reset may still cut it.
+  assign clear_taken = start && reg_write && reg_addr == ADDRESS_CLEAR;
+  assign clear_done = reset_n && state == PORT_REQUEST && ack_seen && clearing;
+
+  always_ff @(posedge reg_clk) begin
+    if (clear_taken) begin
+      clear_pending <= 1'b1;
+    end else if (clear_done) begin
+      clear_pending <= 1'b0;
+    end
+  end
+
+  // ABORT ECHO
+  // The echo rises only when an access has been answered as aborted under the
+  // core's abort flag, and the core holds the flag until then. A core reset
+  // that falls between accesses therefore aborts the next access to reach the
+  // core, so that software learns that the configuration and staging
+  // registers have returned to their reset values.
+  assign abort_now = abort_seen && (state == PORT_FORWARD || state == PORT_REQUEST && !ack_seen);
+
   // HANDSHAKE
   always_ff @(posedge reg_clk) begin
     if (!reset_n) begin
@@ -76,9 +101,8 @@ module mcl_reg_port (
       port_request <= 1'b0;
       port_echo <= 1'b0;
       aborted <= 1'b0;
-      clear_pending <= 1'b0;
     end else begin
-      port_echo <= abort_seen;
+      port_echo <= abort_seen && (port_echo || abort_now);
 
       case (state)
         PORT_IDLE: begin
@@ -90,9 +114,6 @@ module mcl_reg_port (
               state <= PORT_DONE;
             end else begin
               state <= PORT_FORWARD;
-            end
-            if (reg_write && reg_addr == ADDRESS_CLEAR) begin
-              clear_pending <= 1'b1;
             end
           end
         end
@@ -116,9 +137,6 @@ module mcl_reg_port (
             aborted <= 1'b0;
             port_request <= 1'b0;
             state <= PORT_DONE;
-            if (clearing) begin
-              clear_pending <= 1'b0;
-            end
           end else if (abort_seen) begin
             reg_rdata <= '0;
             reg_ack <= 1'b1;

@@ -773,6 +773,22 @@ module mcl_tb;
     rst_n = 1'b1;
   endtask
 
+  // A core reset that cut no access is answered on the next access to reach the core,
+  // however late it comes, and PORT_STATUS reads on the way leave it in place.
+  task automatic expect_reset_report(string what, bit pending = 1'b0);
+    bit [31:0] ignored;
+    read_register(ADDR_STATUS, ignored);
+    expect_register(ADDR_PORT_STATUS, {30'h0, pending, 1'b1}, $sformatf("first access %s", what));
+  endtask
+
+  // The first clear after power-up or scan test is answered as aborted, and is repeated.
+  task automatic first_clear(string what);
+    clear_tables();
+    expect_register(ADDR_PORT_STATUS, 32'h3, $sformatf("first clear %s", what));
+    clear_tables();
+    expect_register(ADDR_PORT_STATUS, 32'h0, $sformatf("clear repeated %s", what));
+  endtask
+
   // The regs run first lets both clocks run for six reg_clk cycles with both resets
   // high, so that the resets act on a block that has run from its power-up state.
   task automatic power_up();
@@ -793,8 +809,7 @@ module mcl_tb;
     rst_n = 1'b1;
     wait_ready(1'b1);
     wait_port_settled();
-    clear_tables();
-    expect_register(ADDR_PORT_STATUS, 32'h0, "after the first clear");
+    first_clear("after power-up");
   endtask
 
   // RESULT HISTORY
@@ -1400,6 +1415,8 @@ module mcl_tb;
       staged_known[0] = 1'b1;
       read_register(ADDR_PORT_STATUS, port_status);
       if (port_status[31:1] != 0) fail($sformatf("PORT_STATUS 0x%08h after a table write", port_status));
+      if (!port_status[0])
+        expect_reset_report($sformatf("after a table write done before rst_n at offset %0d", offset));
       if (offset % 5 == 0) begin
         read_register(ADDR_TABLE_RDATA_LO, low);
         read_register(ADDR_TABLE_RDATA_HI, high);
@@ -1429,12 +1446,139 @@ module mcl_tb;
       if (port_status[31:1] != 0) fail($sformatf("PORT_STATUS 0x%08h after a status read", port_status));
       if (!port_status[0] && status[31:2] != 0 || !port_status[0] && status[0])
         fail($sformatf("STATUS read at offset %0d returned 0x%08h", offset, status));
+      if (!port_status[0])
+        expect_reset_report($sformatf("after a status read done before rst_n at offset %0d", offset));
       aborted += port_status[0];
     end
     note($sformatf("core reset during a status read: %0d of 31 aborted", aborted));
 
     table_write(0, ARRAY_FIELD, 0, 64'h0, 1'b0);
     model.entries[0][ARRAY_FIELD][0] = 64'h0;
+  endtask
+
+  // STAGING THROUGH A CORE RESET
+  // rst_n between accesses returns TABLE_INDEX and TABLE_WDATA to 0, so a TABLE_CMD
+  // executed after it would write slice 0's field entry 0. A route runs through that
+  // entry, and the entry staged before the reset is a second source of the route in
+  // another slice. The command is answered as aborted, the route is kept, and the
+  // entry is written once software stages it again and repeats the command.
+  task automatic core_reset_staging();
+    bit [11:0] source_class;
+    bit [11:0] group_class;
+    bit [31:0] source;
+    bit [31:0] other;
+    bit [31:0] group;
+    bit [63:0] route_entry;
+    bit [63:0] staged;
+    bit [63:0] got;
+    bit [31:0] ignored;
+    int slice;
+    int index;
+    int id;
+    int latency;
+
+    drain();
+    source_class = 12'hA51;
+    group_class = 12'hA52;
+    source = find_key(KIND_SOURCE, 0, 0, 32'h0B000000, 32'h00FFFFFF);
+    group = builder.free_key(KIND_GROUP, -1, 32'hE8000000, 32'h00FFFFFF);
+    void'(model.insert(field_entry(KIND_SOURCE, source, source_class)));
+    void'(model.insert(field_entry(KIND_GROUP, group, group_class)));
+    void'(model.insert(cross_entry(KIND_SG_GROUP, source_class, group_class, 10'(pick(0, 7)),
+                                   16'($urandom))));
+    load_writes();
+    route_entry = model.entries[0][ARRAY_FIELD][0];
+    slice = pick(1, 7);
+    other = builder.free_key(KIND_SOURCE, slice, 32'h0B000000, 32'h00FFFFFF);
+    index = bucket_of(KIND_SOURCE, other);
+    staged = field_entry(KIND_SOURCE, other, source_class);
+
+    // staging, each write executed
+    write_register(ADDR_TABLE_INDEX, table_index(slice, ARRAY_FIELD, index));
+    expect_register(ADDR_PORT_STATUS, 32'h0, "after TABLE_INDEX was staged");
+    write_register(ADDR_TABLE_WDATA_LO, staged[31:0]);
+    expect_register(ADDR_PORT_STATUS, 32'h0, "after TABLE_WDATA_LO was staged");
+    write_register(ADDR_TABLE_WDATA_HI, staged[63:32]);
+    expect_register(ADDR_PORT_STATUS, 32'h0, "after TABLE_WDATA_HI was staged");
+
+    // rst_n low for 10 cycles with the port idle, the command 16 reg_clk cycles later
+    @(posedge clk);
+    #(0.3 * period_ns);
+    core_reset_pulse(10.0 * period_ns);
+    wait_ready(1'b1);
+    while (now_ps() < rst_rise_ps + longint'(16.0 * REG_PERIOD_NS * 1000.0)) @(posedge reg_clk);
+    issue(1'b1, ADDR_TABLE_CMD, 32'h1, id);
+    complete(id, ignored);
+    expect_register(ADDR_PORT_STATUS, 32'h1, "TABLE_CMD after rst_n between accesses");
+    table_read(0, ARRAY_FIELD, 0, got);
+    if (got != route_entry)
+      fail($sformatf("slice 0 field entry 0 reads 0x%016h after a TABLE_CMD that followed rst_n, expected 0x%016h",
+                     got, route_entry));
+    table_read(slice, ARRAY_FIELD, index, got);
+    if (got != 64'h0 && got != staged)
+      fail($sformatf("aborted TABLE_CMD left slice %0d field entry %0d at 0x%016h", slice, index, got));
+
+    // staged again and repeated
+    table_write(slice, ARRAY_FIELD, index, staged);
+    expect_register(ADDR_PORT_STATUS, 32'h0, "TABLE_CMD repeated after the reset was reported");
+    table_read(slice, ARRAY_FIELD, index, got);
+    if (got != staged)
+      fail($sformatf("slice %0d field entry %0d reads 0x%016h after the repeated TABLE_CMD, expected 0x%016h",
+                     slice, index, got, staged));
+    table_read(0, ARRAY_FIELD, 0, got);
+    if (got != route_entry)
+      fail($sformatf("slice 0 field entry 0 reads 0x%016h after the repeated TABLE_CMD, expected 0x%016h",
+                     got, route_entry));
+
+    // both sources resolve through the route, and later traffic uses them
+    send_alone(make_lookup(group, source), latency);
+    send_alone(make_lookup(group, other), latency);
+    pool_source.push_back(source);
+    pool_source.push_back(other);
+    pool_group.push_back(group);
+  endtask
+
+  // rst_n between accesses also returns GROUP_LEN and CHAIN_LIMIT to 24 and 8. Two
+  // PORT_STATUS reads after the reset find nothing to report, the GROUP_LEN read or
+  // CHAIN_LIMIT write after them is answered as aborted, and software writes both
+  // again before lookups resume.
+  task automatic core_reset_config();
+    bit [31:0] value;
+    int length;
+    int limit;
+    for (int round = 0; round < 2; round++) begin
+      length = pick(9, 23);
+      limit = pick(1, 7);
+      drain();
+      set_config(length, limit);
+      expect_register(ADDR_GROUP_LEN, 32'(length), "GROUP_LEN before rst_n");
+      expect_register(ADDR_CHAIN_LIMIT, 32'(limit), "CHAIN_LIMIT before rst_n");
+      @(posedge clk);
+      #(0.3 * period_ns);
+      core_reset_pulse(period_ns * real'(pick(1, 20)));
+      wait_ready(1'b1);
+      wait_port_settled();
+      repeat (pick(0, 200)) @(posedge clk);
+      expect_register(ADDR_PORT_STATUS, 32'h0, "PORT_STATUS after rst_n between accesses");
+      expect_register(ADDR_PORT_STATUS, 32'h0, "PORT_STATUS read again after rst_n");
+      if (round == 0) begin
+        read_register(ADDR_GROUP_LEN, value);
+        expect_register(ADDR_PORT_STATUS, 32'h1, "GROUP_LEN read after rst_n between accesses");
+      end else begin
+        write_register(ADDR_CHAIN_LIMIT, 32'(limit));
+        expect_register(ADDR_PORT_STATUS, 32'h1, "CHAIN_LIMIT write after rst_n between accesses");
+      end
+      set_config(length, limit);
+      expect_register(ADDR_GROUP_LEN, 32'(length), "GROUP_LEN written again after rst_n");
+      expect_register(ADDR_CHAIN_LIMIT, 32'(limit), "CHAIN_LIMIT written again after rst_n");
+      expect_register(ADDR_PORT_STATUS, 32'h0, "configuration written again after rst_n");
+      ready_percent = 100;
+      gap_percent = 10;
+      unknown_percent = 10;
+      feed_remaining = 60;
+      drain();
+    end
+    set_config(24, 8);
   endtask
 
   // DR-8
@@ -1446,6 +1590,7 @@ module mcl_tb;
     bit [63:0] new_data;
     bit [63:0] got;
     bit [31:0] ignored;
+    bit [31:0] port_status;
     int id;
     for (int k = 0; k < 10; k++) begin
       drain();
@@ -1475,10 +1620,15 @@ module mcl_tb;
       if (k % 2 == 1) begin
         complete(id, ignored);
         wait_port_settled();
+        read_register(ADDR_PORT_STATUS, port_status);
+        if (!port_status[0])
+          expect_reset_report($sformatf("after a table write done before rst_n at phase %0d", k));
         table_read(k % 8, ARRAY_OVERFLOW, 252, got);
         if (got != old_data && got != new_data)
           fail($sformatf("table write cut by rst_n at phase %0d left 0x%016h", k, got));
         model.entries[k % 8][ARRAY_OVERFLOW][252] = got;
+      end else begin
+        expect_reset_report($sformatf("after rst_n at phase %0d", k));
       end
       expect_register(ADDR_GROUP_LEN, 32'd24, "GROUP_LEN after rst_n");
       expect_register(ADDR_CHAIN_LIMIT, 32'd8, "CHAIN_LIMIT after rst_n");
@@ -1509,6 +1659,7 @@ module mcl_tb;
     end
     feed_remaining = 0;
     drain();
+    expect_reset_report("after one-cycle rst_n pulses");
   endtask
 
   task automatic core_reset_first_access();
@@ -1576,41 +1727,57 @@ module mcl_tb;
     drain();
   endtask
 
-  // An access whose request rises 0 to 14 reg_clk cycles after rst_n may be aborted
-  // only within the first 12 cycles, and an aborted write leaves either value.
+  // A GROUP_LEN write whose request rises 0 to 14 reg_clk cycles after rst_n, alone
+  // or after a STATUS read made at the release. Alone, it is the first access after
+  // the reset and is answered as aborted at any time. After the read, which the
+  // reset aborts, it may be aborted only within the first 12 cycles. An aborted
+  // write leaves either value.
   task automatic core_reset_abort_window();
     bit [31:0] port_status;
     bit [31:0] value;
     longint after_ps;
     int latest;
+    int id;
     latest = -1;
     for (int offset = 0; offset <= ABORT_WINDOW + 2; offset++) begin
-      drain();
-      @(posedge clk);
-      #(period_ns * 0.3);
-      rst_n = 1'b0;
-      repeat (2) @(posedge clk);
-      #(period_ns * (0.15 + 0.05 * real'(offset)));
-      rst_n = 1'b1;
-      repeat (offset) @(posedge reg_clk);
-      write_register(ADDR_GROUP_LEN, 32'(9 + offset));
-      after_ps = req_rise_ps - rst_rise_ps;
-      read_register(ADDR_PORT_STATUS, port_status);
-      wait_ready(1'b0);
-      wait_port_settled();
-      read_register(ADDR_GROUP_LEN, value);
-      if (port_status[0] && after_ps >= longint'(ABORT_WINDOW * REG_PERIOD_NS * 1000.0))
-        fail($sformatf("access %0.1f ns after rst_n rose was aborted", real'(after_ps) / 1000.0));
-      if (port_status[0] && value != 32'(9 + offset) && value != 32'd24)
-        fail($sformatf("aborted GROUP_LEN write left %0d", value));
-      if (!port_status[0] && value != 32'(9 + offset))
-        fail($sformatf("GROUP_LEN write %0.1f ns after rst_n rose, not aborted, left %0d",
-                       real'(after_ps) / 1000.0, value));
-      if (port_status[0]) latest = offset;
-      model.group_len = int'(value);
-      ready_percent = 100;
-      gap_percent = 0;
-      feed_remaining = 20;
+      for (int reported = 0; reported < 2; reported++) begin
+        drain();
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        repeat (2) @(posedge clk);
+        #(period_ns * (0.15 + 0.05 * real'(offset)));
+        rst_n = 1'b1;
+        if (reported) begin
+          issue(1'b0, ADDR_STATUS, 32'h0, id);
+          complete(id, value);
+          while (now_ps() < rst_rise_ps + longint'(real'(offset) * REG_PERIOD_NS * 1000.0))
+            @(posedge reg_clk);
+        end else begin
+          repeat (offset) @(posedge reg_clk);
+        end
+        write_register(ADDR_GROUP_LEN, 32'(9 + offset));
+        after_ps = req_rise_ps - rst_rise_ps;
+        read_register(ADDR_PORT_STATUS, port_status);
+        wait_ready(1'b0);
+        wait_port_settled();
+        read_register(ADDR_GROUP_LEN, value);
+        if (reported && port_status[0] && after_ps >= longint'(ABORT_WINDOW * REG_PERIOD_NS * 1000.0))
+          fail($sformatf("access %0.1f ns after rst_n rose was aborted", real'(after_ps) / 1000.0));
+        if (!reported && !port_status[0])
+          fail($sformatf("first access after rst_n, %0.1f ns after it rose, was not aborted",
+                         real'(after_ps) / 1000.0));
+        if (port_status[0] && value != 32'(9 + offset) && value != 32'd24)
+          fail($sformatf("aborted GROUP_LEN write left %0d", value));
+        if (!port_status[0] && value != 32'(9 + offset))
+          fail($sformatf("GROUP_LEN write %0.1f ns after rst_n rose, not aborted, left %0d",
+                         real'(after_ps) / 1000.0, value));
+        if (reported && port_status[0]) latest = offset;
+        model.group_len = int'(value);
+        ready_percent = 100;
+        gap_percent = 0;
+        feed_remaining = 20;
+      end
     end
     drain();
     note($sformatf("abort window: last aborted access %0d reg_clk cycles after rst_n rose", latest));
@@ -1647,8 +1814,7 @@ module mcl_tb;
     wait_port_settled();
     staged_known = 3'b000;
     expect_register(ADDR_PORT_STATUS, 32'h0, "after reg_rst_n");
-    clear_tables();
-    expect_register(ADDR_PORT_STATUS, 32'h0, "after the clear that follows test_mode");
+    first_clear("after test_mode");
     ready_percent = 100;
     gap_percent = 10;
     unknown_percent = 0;
@@ -1694,6 +1860,7 @@ module mcl_tb;
     feed_remaining = 400;
     drain();
     if (errors_before == 0) fail($sformatf("no lookup on slice %0d's long chains ended in error", slice));
+    expect_reset_report("after rst_n cut full slice FIFOs");
   endtask
 
   // The first accesses after rst_n rises, STATUS reads back to back from the first
@@ -1725,6 +1892,7 @@ module mcl_tb;
         if (aborted > 2 * ABORT_WINDOW) break;
       end
       note($sformatf("STATUS after rst_n: %0d reads aborted, then 0x%08h", aborted, status));
+      if (aborted == 0) fail("first STATUS read after rst_n was not answered as aborted");
       if (port_status[0]) fail("STATUS reads after rst_n still aborted");
       else if (status != 32'h2)
         fail($sformatf("first STATUS read executed after rst_n returned 0x%08h", status));
@@ -1735,6 +1903,8 @@ module mcl_tb;
     core_reset_accesses();
     builder.build_pool(5, 5, 2, 3, 15, 10, pool_source, pool_group);
     load_writes();
+    core_reset_staging();
+    core_reset_config();
     core_reset_phases();
     core_reset_pulses();
     core_reset_stale(1);
@@ -1746,11 +1916,11 @@ module mcl_tb;
   endtask
 
   // REGISTER PORT RESET
-  task automatic port_reset(real delay_ns);
+  task automatic port_reset(real delay_ns, real low_ns = REG_PERIOD_NS * 1.5);
     #(delay_ns);
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
-    #(REG_PERIOD_NS * 1.5);
+    #(low_ns);
     reg_rst_n = 1'b1;
   endtask
 
@@ -1810,6 +1980,103 @@ module mcl_tb;
                        first, port_ack_edge, due));
       if (!access_acked_last || value != 32'h0)
         fail($sformatf("PORT_STATUS read after reg_rst_n gave 0x%08h", value));
+    end
+  endtask
+
+  // CLEAR PENDING THROUGH RESETS
+  // Decoys in free field buckets of every slice, spread over the indices, so that a
+  // clear cut part way leaves some of them.
+  task automatic mark_tables(int per_slice, ref int places[$]);
+    int index;
+    places.delete();
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < per_slice; j++) begin
+        index = 256 / per_slice * j + pick(0, 256 / per_slice - 1);
+        while (model.entries[s][ARRAY_FIELD][index] != 64'h0) index = (index + 1) % 256;
+        table_write(s, ARRAY_FIELD, index, model.decoy());
+        places.push_back(256 * s + index);
+      end
+    end
+  endtask
+
+  // reg_rst_n cuts a clear that the core goes on with, and rst_n then cuts it in the
+  // core, 100 cycles into the zeroing. Together, the two resets fall within 2 ns of
+  // each other 20 to 100 cycles after req_ready falls, and fewer entries are marked to
+  // keep the run short. No clear has completed, so PORT_STATUS bit 1 stays set
+  // through both, and the tables keep their old or zeroed entries until the clear is
+  // repeated.
+  task automatic clear_cut_by_resets(bit together);
+    int places[$];
+    bit [63:0] kept[$];
+    bit [63:0] got;
+    bit [31:0] ignored;
+    int cleared;
+    int id;
+    int delay;
+    int core_low;
+    real port_low_ns;
+    real skew_ns;
+
+    mark_tables(together ? 4 : 8, places);
+    foreach (places[p]) kept.push_back(model.entries[places[p] / 256][ARRAY_FIELD][places[p] % 256]);
+    drain();
+    issue(1'b1, ADDR_CLEAR, 32'h1, id);
+    while (req_ready === 1'b1) @(posedge clk);
+    table_unknown = 1'b1;
+    if (!together) begin
+      repeat (20) @(posedge clk);
+      port_reset(0.3);
+      repeat (100) @(posedge clk);
+      if (req_ready !== 1'b0) fail("clear done before the 256 zeroing cycles had passed");
+      #(0.3 * period_ns);
+      core_reset_pulse(5.0 * period_ns);
+    end else begin
+      delay = pick(20, 100);
+      core_low = pick(5, 24);
+      port_low_ns = REG_PERIOD_NS * (1.5 + 0.1 * real'(pick(0, 20)));
+      skew_ns = 0.001 * real'(pick(-2000, 2000));
+      note($sformatf("clear cut by both resets %0d cycles in: rst_n low %0d cycles, reg_rst_n low %0.1f ns, %0.3f ns later",
+                     delay, core_low, port_low_ns, skew_ns));
+      repeat (delay) @(posedge clk);
+      #(0.3 * period_ns);
+      fork
+        begin
+          if (skew_ns > 0.0) #(skew_ns);
+          core_reset_pulse(real'(core_low) * period_ns);
+        end
+        begin
+          if (skew_ns < 0.0) #(-skew_ns);
+          port_reset(0.0, port_low_ns);
+        end
+      join
+    end
+    complete(id, ignored);
+    if (access_acked_last) fail("CLEAR cut by reg_rst_n was acknowledged");
+    wait_ready(1'b0);
+    wait_port_settled();
+
+    expect_register(ADDR_PORT_STATUS, 32'h2, "after reg_rst_n and rst_n cut a clear");
+    expect_reset_report("after a clear cut by both resets", 1'b1);
+    expect_register(ADDR_STATUS, 32'h2, "STATUS after a clear cut by rst_n");
+    cleared = 0;
+    foreach (places[p]) begin
+      table_read(places[p] / 256, ARRAY_FIELD, places[p] % 256, got);
+      if (got == 64'h0) cleared++;
+      else if (got != kept[p])
+        fail($sformatf("slice %0d field entry %0d reads 0x%016h after a cut clear, expected 0x%016h or 0",
+                       places[p] / 256, places[p] % 256, got, kept[p]));
+    end
+    note($sformatf("clear cut by %s: %0d of %0d marked entries zeroed",
+                   together ? "both resets" : "reg_rst_n, then rst_n", cleared, places.size()));
+    expect_register(ADDR_PORT_STATUS, 32'h2, "clear still pending after table reads");
+
+    clear_tables();
+    expect_register(ADDR_PORT_STATUS, 32'h0, "after the cut clear was repeated");
+    foreach (places[p]) begin
+      table_read(places[p] / 256, ARRAY_FIELD, places[p] % 256, got);
+      if (got != 64'h0)
+        fail($sformatf("slice %0d field entry %0d reads 0x%016h after the repeated clear",
+                       places[p] / 256, places[p] % 256, got));
     end
   endtask
 
@@ -1892,7 +2159,7 @@ module mcl_tb;
     while (req_ready === 1'b1) @(posedge clk);
     repeat (40) @(posedge clk);
     port_reset(0.9);
-    expect_register(ADDR_PORT_STATUS, 32'h0, "after reg_rst_n cut a clear");
+    expect_register(ADDR_PORT_STATUS, 32'h2, "after reg_rst_n cut a clear");
     read_register(ADDR_STATUS, status);
     if (status[31:2] != 0) fail($sformatf("STATUS 0x%08h", status));
     wait_ready(1'b0);
@@ -1902,6 +2169,8 @@ module mcl_tb;
     unknown_percent = 0;
     feed_remaining = 60;
     drain();
+    clear_tables();
+    expect_register(ADDR_PORT_STATUS, 32'h0, "after the clear cut by reg_rst_n was repeated");
 
     // a register write cut by the reset at 21 times after its request, which the core
     // may have started or not: the value is old or new, PORT_STATUS reads 0 and the
@@ -1922,6 +2191,19 @@ module mcl_tb;
     drain();
     set_config(24, 8);
     reg_reset_release();
+
+    // a clear cut by reg_rst_n and then by rst_n, and by both at once
+    clear_cut_by_resets(1'b0);
+    repeat (3) clear_cut_by_resets(1'b1);
+    pool_source.delete();
+    pool_group.delete();
+    builder.build_pool(5, 5, 2, 3, 15, 10, pool_source, pool_group);
+    load_writes();
+    ready_percent = 100;
+    gap_percent = 10;
+    unknown_percent = 10;
+    feed_remaining = 100;
+    drain();
   endtask
 
   // REGISTERS
@@ -2043,6 +2325,7 @@ module mcl_tb;
     core_reset_pulse(period_ns * 2.3);
     wait_ready(1'b1);
     wait_port_settled();
+    expect_reset_report("after rst_n between accesses");
     expect_register(ADDR_TABLE_RDATA_LO, kept[31:0], "TABLE_RDATA_LO after rst_n");
     expect_register(ADDR_TABLE_RDATA_HI, kept[63:32], "TABLE_RDATA_HI after rst_n");
     expect_register(ADDR_GROUP_LEN, 32'd24, "GROUP_LEN after rst_n");

@@ -180,14 +180,37 @@ module mcl_reg_unit_tb;
     if (dut.core_reset_n && dut.core_abort && dut.u_reg_core.request_seen) flag_blocks++;
   end
 
-  // Time from rst_n rising to the end of aborts on reg_clk
+  // Time from rst_n rising to the end of aborts on reg_clk. The flag waits for the
+  // first access answered as aborted since rst_n fell, so when that answer comes
+  // after the release, the time counts from the answer. Once the reset has been
+  // reported, an access requested 12 cycles or more after the release is executed.
   time core_release = 0;
+  time recovery_start = 0;
+  time request_time = 0;
+  bit reset_reported = 1'b0;
   int longest_recovery = 0;
   bit clocks_stopped = 1'b0;
-  always @(posedge rst_n) core_release = $time;
+  always @(negedge rst_n) reset_reported = 1'b0;
+  always @(posedge rst_n) begin
+    core_release = $time;
+    recovery_start = $time;
+  end
+  always @(posedge reg_req) request_time = $time;
+  always @(posedge reg_ack) begin
+    #1;
+    if (dut.u_reg_port.aborted && reset_reported && rst_n && !clocks_stopped
+        && request_time >= core_release + RECOVERY_LIMIT * REG_PERIOD) begin
+      monitor_error($sformatf("access requested %0d ps after rst_n rose aborted after the reset was reported",
+                              request_time - core_release));
+    end
+    if (dut.u_reg_port.aborted && !reset_reported) begin
+      reset_reported = 1'b1;
+      if (rst_n) recovery_start = $time;
+    end
+  end
   always @(negedge dut.u_reg_port.abort_seen) begin
-    if (rst_n && !clocks_stopped && ($time - core_release) / REG_PERIOD > longest_recovery) begin
-      longest_recovery = int'(($time - core_release) / REG_PERIOD);
+    if (rst_n && !clocks_stopped && ($time - recovery_start) / REG_PERIOD > longest_recovery) begin
+      longest_recovery = int'(($time - recovery_start) / REG_PERIOD);
     end
   end
 
@@ -263,6 +286,17 @@ module mcl_reg_unit_tb;
     access(write, address, data, read_data);
     port_status(status);
     aborted = status[0];
+  endtask
+
+  // The first access after power-up is answered as aborted however late it comes,
+  // and the access after it is executed, so the first clear is issued twice
+  task automatic first_clear();
+    logic [31:0] unused;
+    while ($time < core_release + RECOVERY_LIMIT * REG_PERIOD) reg_edge();
+    access(1'b1, ADDRESS_CLEAR, 32'h0, unused);
+    status_expect(2'd3, "first clear after power-up aborted, clear pending");
+    write_checked(ADDRESS_CLEAR, 32'h0);
+    status_expect(2'd0, "clear repeated after power-up");
   endtask
 
   // Reads GROUP_LEN until an access is executed again after a core reset
@@ -671,48 +705,65 @@ module mcl_reg_unit_tb;
     check(value == 64'h2222_2222_1111_1111, "entry read back after the new write");
   endtask
 
-  // Case C: accesses while the core is in reset and around its release
+  // Case C: accesses while the core is in reset and around its release. A long reset
+  // is reported to the accesses made during it. After a short one, the write is
+  // either the first access since the reset, answered as aborted however late it
+  // comes, or follows a read made at the release, and is then executed from the
+  // 12th reg_clk cycle on.
   task automatic test_core_reset_window(input int width);
     logic [31:0] data;
     logic [31:0] value;
     bit aborted;
+    bit reported;
     $display("test: accesses around a core reset of %0d cycles", width);
     for (int delay = 0; delay <= RECOVERY_LIMIT + 2; delay++) begin
-      write_checked(ADDRESS_GROUP_LEN, 32'd12);
-      @(posedge clk);
-      #(DRIVE);
-      rst_n = 1'b0;
-      if (width > 20) begin
-        // Accesses while the core is held in reset are aborted and never executed
-        checked_access(1'b1, ADDRESS_GROUP_LEN, 32'd20, data, aborted);
-        check(aborted, "write during the core reset aborted");
-        checked_access(1'b1, ADDRESS_CLEAR, 32'd0, data, aborted);
-        check(aborted, "clear during the core reset aborted");
-        status_expect(2'd2, "PORT_STATUS read again after an aborted clear");
-      end
-      #(width * CLK_PERIOD);
-      rst_n = 1'b1;
-      repeat (delay) @(posedge reg_clk);
-      #1;
-      start_access(1'b1, ADDRESS_GROUP_LEN, 32'd9 + 32'(delay));
-      begin
-        int cycles;
-        logic [1:0] status;
-        finish_access(data, cycles);
-        port_status(status);
-        aborted = status[0];
-      end
-      if (delay >= RECOVERY_LIMIT) begin
-        check(!aborted, $sformatf("access %0d reg_clk cycles after rst_n rises is executed", delay));
-      end
-      wait_recovered();
-      clk_edges(100);
-      reg_read_value(ADDRESS_GROUP_LEN, value);
-      check(value == (aborted ? 32'd24 : 32'd9 + 32'(delay)),
-            $sformatf("delay %0d: GROUP_LEN %0d after %s write", delay, value, aborted ? "an aborted" : "a completed"));
-      if (width > 20) begin
-        write_checked(ADDRESS_CLEAR, 32'h0);
-        status_expect(2'd0, "PORT_STATUS after the clear is repeated");
+      for (int pass = 0; pass < (width > 20 ? 1 : 2); pass++) begin
+        reported = width > 20 || pass == 1;
+        write_checked(ADDRESS_GROUP_LEN, 32'd12);
+        @(posedge clk);
+        #(DRIVE);
+        rst_n = 1'b0;
+        if (width > 20) begin
+          // Accesses while the core is held in reset are aborted and never executed
+          checked_access(1'b1, ADDRESS_GROUP_LEN, 32'd20, data, aborted);
+          check(aborted, "write during the core reset aborted");
+          checked_access(1'b1, ADDRESS_CLEAR, 32'd0, data, aborted);
+          check(aborted, "clear during the core reset aborted");
+          status_expect(2'd2, "PORT_STATUS read again after an aborted clear");
+        end
+        #(width * CLK_PERIOD);
+        rst_n = 1'b1;
+        if (width <= 20 && reported) begin
+          access(1'b0, ADDRESS_STATUS, '0, data);
+          check(dut.u_reg_port.aborted, "read at the release of rst_n aborted");
+          while ($time < core_release + delay * REG_PERIOD) @(posedge reg_clk);
+        end else begin
+          repeat (delay) @(posedge reg_clk);
+        end
+        #1;
+        start_access(1'b1, ADDRESS_GROUP_LEN, 32'd9 + 32'(delay));
+        begin
+          int cycles;
+          logic [1:0] status;
+          finish_access(data, cycles);
+          port_status(status);
+          aborted = status[0];
+        end
+        if (reported && delay >= RECOVERY_LIMIT) begin
+          check(!aborted, $sformatf("access %0d reg_clk cycles after rst_n rises is executed", delay));
+        end
+        if (!reported) begin
+          check(aborted, $sformatf("first access, %0d reg_clk cycles after rst_n rises, is aborted", delay));
+        end
+        wait_recovered();
+        clk_edges(100);
+        reg_read_value(ADDRESS_GROUP_LEN, value);
+        check(value == (aborted ? 32'd24 : 32'd9 + 32'(delay)),
+              $sformatf("delay %0d: GROUP_LEN %0d after %s write", delay, value, aborted ? "an aborted" : "a completed"));
+        if (width > 20) begin
+          write_checked(ADDRESS_CLEAR, 32'h0);
+          status_expect(2'd0, "PORT_STATUS after the clear is repeated");
+        end
       end
     end
   endtask
@@ -742,7 +793,7 @@ module mcl_reg_unit_tb;
     check(dut.u_lookup.executed_clears == clears + 1, "clear repeated once");
     status_expect(2'd0, "clear pending cleared by a completed clear");
 
-    // A register port reset clears PORT_STATUS
+    // A register port reset clears bit 0 of PORT_STATUS and keeps clear pending
     dut.u_lookup.response_delay = 200;
     reg_edge();
     start_access(1'b1, ADDRESS_CLEAR, 32'h0);
@@ -757,9 +808,10 @@ module mcl_reg_unit_tb;
     #(REG_PERIOD);
     reg_rst_n = 1'b1;
     wait_recovered();
-    status_expect(2'd0, "reg_rst_n clears PORT_STATUS");
+    status_expect(2'd2, "reg_rst_n keeps clear pending");
     dut.u_lookup.response_delay = 10;
     write_checked(ADDRESS_CLEAR, 32'h0);
+    status_expect(2'd0, "clear pending cleared by the repeated clear");
   endtask
 
   // Core reset restores configuration and keeps TABLE_RDATA
@@ -831,6 +883,191 @@ module mcl_reg_unit_tb;
       reg_read_value(ADDRESS_GROUP_LEN, data);
       check(data == (aborted ? 32'd24 : 32'd17), "write right after rst_n executed exactly when not aborted");
     end
+  endtask
+
+  // Case E: a core reset between accesses returns the staging registers to 0, so a
+  // TABLE_CMD executed after it would write slice 0's entry 0. The next access to
+  // reach the core is answered as aborted however late it comes, also through a
+  // register port reset, PORT_STATUS reads leave the report in place, and the access
+  // after the aborted one is executed.
+  task automatic test_reset_between_accesses();
+    logic [63:0] route;
+    logic [63:0] pattern;
+    logic [31:0] data;
+    int writes;
+    int zero_writes;
+    int slice;
+    int entry;
+    $display("test: core reset between accesses");
+    route = 64'h8123_4567_89AB_CDEF;
+    dut.u_lookup.entries[0][0][0] = route;
+    dut.u_lookup.response_delay = 10;
+
+    // staged entry and TABLE_CMD
+    for (int round = 0; round < 3; round++) begin
+      slice = 1 + 3 * round;
+      entry = 16 + 40 * round;
+      pattern = {32'h9000_0000 | 32'(round), 32'h1234_0000 | 32'(entry)};
+      dut.u_lookup.entries[slice][0][entry] = 64'h0;
+      set_index(slice, 0, entry);
+      write_checked(ADDRESS_TABLE_WDATA_LO, pattern[31:0]);
+      write_checked(ADDRESS_TABLE_WDATA_HI, pattern[63:32]);
+      writes = dut.u_lookup.executed_writes;
+      zero_writes = dut.u_lookup.zero_writes;
+      @(posedge clk);
+      #(DRIVE);
+      rst_n = 1'b0;
+      #(10 * CLK_PERIOD);
+      rst_n = 1'b1;
+      repeat (16 + 20 * round) @(posedge reg_clk);
+      if (round == 2) begin
+        #(DRIVE);
+        reg_rst_n = 1'b0;
+        #(REG_PERIOD * 3 / 2);
+        reg_rst_n = 1'b1;
+        repeat (4) @(posedge reg_clk);
+      end
+      #1;
+      start_access(1'b1, ADDRESS_TABLE_CMD, 32'h1);
+      begin
+        int cycles;
+        finish_access(data, cycles);
+      end
+      status_expect(2'd1, $sformatf("round %0d: TABLE_CMD after a core reset between accesses aborted", round));
+      clk_edges(100);
+      check(dut.u_lookup.executed_writes == writes, $sformatf("round %0d: aborted TABLE_CMD not executed", round));
+      check(dut.u_lookup.zero_writes == zero_writes, $sformatf("round %0d: no table write of zeroed staging data", round));
+      check(dut.u_lookup.entries[0][0][0] == route, $sformatf("round %0d: slice 0 entry 0 keeps its route", round));
+      check(dut.u_lookup.entries[slice][0][entry] == 64'h0, $sformatf("round %0d: staged entry not written", round));
+      set_index(slice, 0, entry);
+      write_checked(ADDRESS_TABLE_WDATA_LO, pattern[31:0]);
+      write_checked(ADDRESS_TABLE_WDATA_HI, pattern[63:32]);
+      write_checked(ADDRESS_TABLE_CMD, 32'h1);
+      check(dut.u_lookup.executed_writes == writes + 1, $sformatf("round %0d: repeated TABLE_CMD executed once", round));
+      check(dut.u_lookup.entries[slice][0][entry] == pattern, $sformatf("round %0d: staged entry written", round));
+      check(dut.u_lookup.entries[0][0][0] == route, $sformatf("round %0d: slice 0 entry 0 still keeps its route", round));
+    end
+
+    // configuration, and in the last round the GROUP_LEN write right after the
+    // aborted read, with no PORT_STATUS read between
+    for (int round = 0; round < 3; round++) begin
+      write_checked(ADDRESS_GROUP_LEN, 32'd13);
+      write_checked(ADDRESS_CHAIN_LIMIT, 32'd5);
+      @(posedge clk);
+      #(DRIVE);
+      rst_n = 1'b0;
+      #((1 + 7 * round) * CLK_PERIOD);
+      rst_n = 1'b1;
+      repeat (RECOVERY_LIMIT + 30) @(posedge reg_clk);
+      status_expect(2'd0, "PORT_STATUS after a core reset between accesses");
+      status_expect(2'd0, "PORT_STATUS read again");
+      if (round == 0) begin
+        reg_read_value(ADDRESS_GROUP_LEN, data);
+        status_expect(2'd1, "GROUP_LEN read after a core reset between accesses aborted");
+      end else if (round == 1) begin
+        access(1'b1, ADDRESS_CHAIN_LIMIT, 32'd5, data);
+        status_expect(2'd1, "CHAIN_LIMIT write after a core reset between accesses aborted");
+      end else begin
+        reg_read_value(ADDRESS_GROUP_LEN, data);
+        check(dut.u_reg_port.aborted, "GROUP_LEN read after a core reset between accesses aborted");
+      end
+      check(dut.cfg_group_len == 5'd24, "cfg_group_len back at 24 after the core reset");
+      write_checked(ADDRESS_GROUP_LEN, 32'd13);
+      write_checked(ADDRESS_CHAIN_LIMIT, 32'd5);
+      read_expect(ADDRESS_GROUP_LEN, 32'd13, "GROUP_LEN written again");
+      read_expect(ADDRESS_CHAIN_LIMIT, 32'd5, "CHAIN_LIMIT written again");
+      check(dut.cfg_group_len == 5'd13, "cfg_group_len follows the repeated write");
+      for (int s = 0; s < 8; s++) begin
+        check(dut.u_lookup.slice_limit[s] == 8'd5, $sformatf("chain limit of slice %0d after the repeated write", s));
+      end
+    end
+    write_checked(ADDRESS_GROUP_LEN, 32'd24);
+    write_checked(ADDRESS_CHAIN_LIMIT, 32'd8);
+  endtask
+
+  // Case F: a clear cut by reg_rst_n and then by rst_n, or by both falling within
+  // 2 ns of each other. The core goes on with the clear after the port reset, and
+  // no clear completes, so clear pending stays set through both resets until the
+  // clear is repeated.
+  task automatic test_clear_cut_by_both(input bit together);
+    logic [31:0] data;
+    int clears;
+    int delay;
+    int core_width;
+    int port_width;
+    int skew;
+    int kept;
+    $display("test: clear cut by %s", together ? "both resets together" : "reg_rst_n, then rst_n");
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < 8; j++) dut.u_lookup.entries[s][0][32 * j + s] = 64'hF00D_0000_0000_0000 | 64'(8 * s + j);
+    end
+    dut.u_lookup.response_delay = 40;
+    dut.u_lookup.stagger = 20;
+    clears = dut.u_lookup.executed_clears;
+    delay = $urandom_range(20, 100);
+    core_width = $urandom_range(5, 24);
+    port_width = $urandom_range(REG_PERIOD * 3 / 2, REG_PERIOD * 7 / 2);
+    skew = $urandom_range(0, 4000) - 2000;
+    reg_edge();
+    start_access(1'b1, ADDRESS_CLEAR, 32'h0);
+    wait (req_ready == 1'b0);
+    if (!together) begin
+      clk_edges(20);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      #(REG_PERIOD * 3 / 2);
+      reg_rst_n = 1'b1;
+      clk_edges(100);
+      check(!req_ready, "clear still running when rst_n falls");
+      rst_n = 1'b0;
+      #(5 * CLK_PERIOD);
+      rst_n = 1'b1;
+    end else begin
+      $display("  rst_n low %0d cycles and reg_rst_n low %0d ps, %0d cycles into the clear, %0d ps apart",
+               core_width, port_width, delay, skew);
+      clk_edges(delay);
+      fork
+        begin
+          if (skew > 0) #(skew);
+          rst_n = 1'b0;
+          #(core_width * CLK_PERIOD);
+          rst_n = 1'b1;
+        end
+        begin
+          if (skew < 0) #(-skew);
+          reg_rst_n = 1'b0;
+          reg_req = 1'b0;
+          #(port_width);
+          reg_rst_n = 1'b1;
+        end
+      join
+    end
+    repeat (RECOVERY_LIMIT + 4) reg_edge();
+    status_expect(2'd2, "clear pending after both resets cut a clear");
+    reg_read_value(ADDRESS_STATUS, data);
+    status_expect(2'd3, "first access after the core reset aborted, clear still pending");
+    read_expect(ADDRESS_STATUS, 32'h2, "STATUS after a clear cut by rst_n");
+    check(dut.u_lookup.executed_clears == clears, "cut clear not completed");
+    kept = 0;
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (dut.u_lookup.entries[s][0][32 * j + s] != 64'h0) kept++;
+      end
+    end
+    $display("  %0d of 64 marked entries kept", kept);
+    status_expect(2'd2, "clear pending through other accesses");
+    dut.u_lookup.stagger = 1;
+    write_checked(ADDRESS_CLEAR, 32'h0);
+    status_expect(2'd0, "clear pending cleared by the repeated clear");
+    check(dut.u_lookup.executed_clears == clears + 1, "repeated clear executed once");
+    kept = 0;
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (dut.u_lookup.entries[s][0][32 * j + s] != 64'h0) kept++;
+      end
+    end
+    check(kept == 0, $sformatf("%0d marked entries left after the repeated clear", kept));
+    dut.u_lookup.response_delay = 10;
   endtask
 
   // Stopped clocks: the handshake must not depend on the clock ratio
@@ -931,7 +1168,7 @@ module mcl_reg_unit_tb;
     reg_rst_n = 1'b1;
     #(3 * REG_PERIOD);
     outputs_known = 1'b1;
-    wait_recovered();
+    first_clear();
 
     test_reset_values();
     test_group_len();
@@ -946,13 +1183,16 @@ module mcl_reg_unit_tb;
     test_clear_cut();
     test_core_reset_state();
     test_first_cycle_access();
+    test_reset_between_accesses();
+    test_clear_cut_by_both(1'b0);
+    repeat (3) test_clear_cut_by_both(1'b1);
     test_stopped_clocks();
 
     failed += monitor_errors + dut.u_lookup.violations;
     $display("longest access %0d reg_clk cycles, shortest core reset %0d cycles, flag blocked a request in %0d cycles",
              longest_access, shortest_core_reset, flag_blocks);
-    $display("aborts ended at most %0d reg_clk cycles after rst_n rose", longest_recovery);
-    check(longest_recovery < RECOVERY_LIMIT, "aborts end within 12 reg_clk cycles of rst_n rising");
+    $display("aborts ended at most %0d reg_clk cycles after rst_n rose or after the first aborted access", longest_recovery);
+    check(longest_recovery < RECOVERY_LIMIT, "aborts end within 12 reg_clk cycles of rst_n rising or of the first aborted access");
     $display("mcl_reg_unit_tb: %0d passed, %0d failed (monitor %0d, mock %0d)", passed, failed,
              monitor_errors, dut.u_lookup.violations);
     if (failed != 0) $fatal(1, "mcl_reg_unit_tb FAILED");
