@@ -28,8 +28,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # HANDSHAKE GATING
-# reg_ack falls with reg_rst_n through one gate, asynchronously to reg_clk,
-# as the specification states. The 1.8 ns output budget is meant for its
-# clocked changes and would leave this path a negative bound, so the pair is
-# cut; every other path from reg_rst_n keeps the bound above.
-set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+# reg_ack falls with reg_rst_n through one gate, asynchronously to reg_clk.
+# One core period less the 1.8 ns output budget would leave the pair a
+# negative bound, so it is bounded to one reg_clk period instead: 2.2 ns
+# inside the block and the output budget outside it, so that the master sees
+# reg_ack low within one reg_clk period of reg_rst_n falling at the pin.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_ports reg_ack]

@@ -12,7 +12,11 @@ set_clock_uncertainty -setup 27 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # CLOCK AND RESET DRIVERS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk reg_clk}]
+# The timing views are written without the clock ports' driver, which the
+# model would add to every arc, and the chip's own timing drives the pins.
+if {![info exists ::mcl_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk reg_clk}]
+}
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n reg_rst_n}]
 
 # MODE
