@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each reading worked concrete
 cases through the plan and recomputed its budgets. A second reading of the
-plan later added five reset and ordering cases (R-1 to R-5), findings
+plan later added five reset and ordering cases (R-1 to R-5), two more reset
+cases found in the implemented register port follow as R-6 and R-7, findings
 of the implementation that changed the plan follow as I-1 to I-4, and
 the hazards of the 1.2 GHz speed grade as G-1 to G-9. Every finding
 below held for the plan as it then stood; the fix is now part of the
@@ -168,8 +169,9 @@ covers it.
        access that was already reported as aborted.
      - high
      - The request synchronizer has no reset. The register side echoes the
-       flag and holds its request low while it sees the flag; the core clears
-       the flag only with the echo high and the request low.
+       flag once it has answered an access as aborted under it, and holds
+       its request low while it sees the flag; the core clears the flag only
+       with the echo high and the request low.
      - ``core_reset`` run
    * - R-4
      - A table command overwrites an overflow entry between two chain steps
@@ -188,6 +190,30 @@ covers it.
        aborted, and a clear-pending bit on ``reg_clk`` stays set until a
        clear completes.
      - ``core_reset`` run (reset during a clear)
+   * - R-6
+     - ``rst_n`` falls for 10 cycles between register accesses, after
+       ``TABLE_INDEX`` and ``TABLE_WDATA`` were written. The register side
+       sees the abort flag with no access open and echoes it at once, so the
+       next ``TABLE_CMD`` is executed with the reset staging values, writes
+       index 0 of slice 0's field array, and ``PORT_STATUS`` reads 0.
+       ``GROUP_LEN`` and ``CHAIN_LIMIT`` return to 24 and 8 unseen.
+     - high
+     - The core holds its abort flag until the register side has answered an
+       access as aborted under it, so every core reset aborts the access it
+       cuts or the next one. Software writes the configuration and staging
+       registers again after an aborted access.
+     - ``core_reset`` run (staging and configuration through a reset
+       between accesses); register unit bench
+   * - R-7
+     - A clear is cut by ``reg_rst_n``, which cleared the clear-pending bit,
+       and the clear that the core goes on with is then cut by ``rst_n``.
+       ``PORT_STATUS`` reads 0 while a quarter to half of the entries keep
+       their old values.
+     - high
+     - The clear-pending bit has no reset. It is set when the port takes a
+       ``CLEAR`` and cleared only when a ``CLEAR`` completes without abort.
+     - ``reg_reset`` run (a clear cut by both resets, apart and together);
+       register unit bench
    * - I-1
      - The plan's cell estimates and the ceilings derived from them (36,000
        at the top) lie far below the function at ``WINDOW`` 48: 94,000 cells
