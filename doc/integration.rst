@@ -81,7 +81,9 @@ Clocks and resets
    * - ``rst_n``
      - core reset, active low
      - asserted asynchronously, released through a two-flop synchronizer on
-       ``clk`` and stretched to 16 cycles inside the block
+       ``clk`` and stretched inside the block to end at least 18 cycles
+       after it fell; the first after power-up must be low for at least 16
+       cycles
    * - ``reg_rst_n``
      - register port reset, active low
      - asserted asynchronously, released through a two-flop synchronizer on
@@ -143,9 +145,15 @@ hold uncertainty, inputs driven by a BUFx2 and outputs loaded as given.
      - 4 fF
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous inputs, bounded to one core
-period from the pin to the synchronizers. The handshake outputs
-(``req_ready``, ``res_valid``, ``reg_ack``) are gated by their domain's
-reset as it is asserted, so they may fall within a cycle of the reset.
+period from the pin to the synchronizers. The handshake outputs are gated by
+their domain's reset as it is asserted. The constraints bound ``rst_n`` to
+``req_ready`` and ``res_valid`` to one core period less each output budget
+(532 ps and 443 ps inside the block in release 1.0, 477 ps and 388 ps in the
+1.2 GHz grade), and ``reg_rst_n`` to ``reg_ack`` to one ``reg_clk`` period
+less its output budget (2.2 ns). A receiver that keeps the budgets above
+therefore sees each output low within one period of its clock after the
+reset falls at the pin, and no transfer completes at an edge that comes
+later while the reset is low.
 
 Power
 -----

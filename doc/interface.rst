@@ -320,11 +320,12 @@ Order, latency and rate
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Results leave in the order in which lookups were accepted, one per transfer.
-Up to ``WINDOW`` lookups (48 in this build) are in flight. With no two probes
-of the lookup in flight on one slice array at once and no chains, the result is
-offered within 28 cycles: counted from the cycle in which ``req_valid`` and
-``req_ready`` are both high to the cycle in which ``res_valid`` rises, with
-``res_ready`` held high. On uniformly hashed keys without chains, and
+A lookup is in flight from the edge that takes it until its result is taken.
+Up to ``WINDOW`` + 2 lookups (50 in this build) are in flight: ``WINDOW`` in
+the window and two in the result stage. With no bank conflicts (no two probes
+for one slice's field link, or for its crossproduct link, in the same cycle),
+no chains and ``res_ready`` held high, ``res_valid`` is high at most 28 rising
+edges of ``clk`` after the edge that takes the lookup. On uniformly hashed keys without chains, and
 ``res_ready`` held high, the block accepts at least 0.85 lookups a cycle.
 A chain step costs two cycles when only one probe of the slice walks the
 overflow array. When a field probe and a crossproduct probe of one slice walk
@@ -352,9 +353,11 @@ completes once. An access is either executed or reported as aborted in
 
 A write of a table command, ``CLEAR`` or ``CHAIN_LIMIT`` is acknowledged only
 after every addressed array or slice has done it. A lookup accepted after
-``reg_ack`` rises sees the new contents. A lookup in flight while a command
-executes may see the old or the new contents of any entry that the command
-changes.
+``reg_ack`` rises sees the new contents, and uses the new ``GROUP_LEN`` and
+``CHAIN_LIMIT``. A lookup in flight while a command executes may see the old
+or the new contents of any entry that the command changes. A lookup in flight
+during a write of ``GROUP_LEN`` uses one of the two values, and each of its
+probes uses either ``CHAIN_LIMIT`` during a write of that register.
 
 Register map
 ^^^^^^^^^^^^
@@ -380,12 +383,14 @@ read 0, and the bits of ``TABLE_INDEX`` other than 14:12, 9:8 and 7:0 read 0. ``
      - ``STATUS``
      - RO
      - 0
-     - bit 0 clear busy, bit 1 ready (slices have returned their credits)
+     - bit 0 clear busy, which reads 0, since every access waits for a clear
+       to end; bit 1 ready (slices have returned their credits)
    * - 0x0008
      - ``GROUP_LEN``
      - RW
      - 24
-     - bits 4:0, the length L of the group /L probe; a write below 8 stores 8
+     - bits 4:0, the length L of the group /L probe; a write whose bits 4:0
+       are below 8 stores 8
    * - 0x000C
      - ``CHAIN_LIMIT``
      - RW
@@ -445,8 +450,8 @@ loads the tables.
 
 ``PORT_STATUS`` is read without the core. Bit 0 gives the outcome of the
 access before the read of ``PORT_STATUS`` itself: 1 if it was aborted. Bit 1 is
-set when a write to ``CLEAR`` starts and cleared when a write to ``CLEAR``
-completes without abort. A 1 after an aborted access means that the tables may
+set when the port takes a write to ``CLEAR``, also one that it reports as
+aborted, and cleared when a write to ``CLEAR`` completes without abort. A 1 after an aborted access means that the tables may
 hold random or partly cleared entries, and the clear must be issued again.
 Neither reset clears bit 1, and after power-up it is undefined until the port
 takes the first write to ``CLEAR``. An access to ``PORT_STATUS`` is answered
@@ -460,24 +465,34 @@ Resets
 
 Each clock domain has its own reset. Both are asserted asynchronously and
 released synchronously inside the block. The minimum low width is one cycle of
-the domain's clock, with the clock running. ``test_mode`` at 1 hands both
+the domain's clock, with the clock running. The first ``rst_n`` after
+power-up must be low for at least 16 cycles of ``clk``, because the block's
+own core reset starts from an unknown state and a shorter first reset may
+end it early. ``test_mode`` at 1 hands both
 resets to the tester; the block is then not used for lookups.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^
 
-While ``rst_n`` is low, ``req_ready`` and ``res_valid`` are low; they fall
-asynchronously with ``rst_n``, so no transfer completes at any edge at which
-``rst_n`` is low. The reset empties every lookup in flight, whose results are
+While ``rst_n`` is low, ``req_ready`` and ``res_valid`` are low. They fall
+asynchronously with ``rst_n``, within one ``clk`` period of its fall at the
+pin as seen by a receiver that keeps the port budgets (the block takes the
+period less each output budget), so no transfer completes at an edge that
+comes one period or more after ``rst_n`` falls while it is still low. The reset empties every lookup in flight, whose results are
 never delivered, and restores ``GROUP_LEN``, ``CHAIN_LIMIT``, ``STATUS``, ``TABLE_INDEX`` and
 ``TABLE_WDATA`` to their reset values. The table contents and ``TABLE_RDATA`` are kept, except
 that a clear cut by the reset leaves the arrays partly cleared. After
 ``rst_n`` rises, the slices return their credits, which sets ``STATUS`` bit 1
 and lets ``req_ready`` rise, within 40 cycles. Counting the first rising edge
-of ``clk`` after an edge of ``rst_n`` as edge 1, ``req_ready`` is first high at
-edge 21 after ``rst_n`` rises, or at edge 35 after it fell if that is later
-(a reset shorter than 14 cycles, which the block stretches). The first lookup
-offered then is accepted and resolved normally.
+of ``clk`` after an edge of ``rst_n`` as edge 1, the block's own reset ends
+at edge 4 after ``rst_n`` rises or at edge 18 after it fell, whichever is
+later, and ``req_ready`` is first high at edge 21 after ``rst_n`` rises, or at
+edge 35 after it fell if that is later (a reset shorter than 14 cycles, which
+the block stretches). A fall of ``rst_n`` whose first edge comes before the
+block's own reset has ended continues that reset: ``req_ready`` is then first
+high at edge 21 after the last rise, or at edge 35 after the fall that began
+the reset, whichever is later. The first lookup offered then is accepted and
+resolved normally.
 
 A register access that the core reset cuts, or that is requested while the
 core is in reset or leaving it, is completed on the ``reg_clk`` side with
@@ -489,8 +504,13 @@ reset until the core has left reset, an access has been answered as aborted,
 and the core has seen the request low. This lasts until after ``STATUS``
 bit 1 is set, so no access holds the block before ``req_ready`` rises, and
 the first access that the core executes reads that bit set. With
-``res_ready`` high, every access is acknowledged within 400 ``reg_clk``
-cycles of ``reg_req`` rising.
+``res_ready`` high and no probe walking a chain, every access is
+acknowledged within 400 ``reg_clk`` cycles of ``reg_req`` rising. Chains
+lengthen the wait of an access that waits for lookups: a ``CLEAR`` waits
+until no lookup is in flight, and a table command or ``CHAIN_LIMIT`` write
+waits for the probes queued ahead of it at each slice that it goes to, so
+each chain step of those probes lengthens the wait by at most the step's
+cost given under Order, latency and rate.
 
 Every core reset, the one at power-up included, is reported in this way.
 When the reset cuts no access and none is requested while the core is in
@@ -509,8 +529,10 @@ power-up is therefore aborted, and software issues its first ``CLEAR`` until
 Register port reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low, falling asynchronously with
-``reg_rst_n``, and the port takes no request. The reset clears bit 0 of
+While ``reg_rst_n`` is low, ``reg_ack`` is low, and the port takes no
+request. ``reg_ack`` falls asynchronously with ``reg_rst_n``, within one
+``reg_clk`` period of its fall at the pin as seen by a master that keeps the
+port budget (the block takes the period less the output budget). The reset clears bit 0 of
 ``PORT_STATUS`` and keeps bit 1, because a clear that the core has taken goes
 on and may still be cut by a core reset. A core reset that the register side
 has not yet reported is still reported on the next access. An access that

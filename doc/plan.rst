@@ -45,9 +45,13 @@ domain, a reset that both asserts and releases on clock edges. That reset
 drives every register reset and every clock gate enable, so that an
 asynchronous ``rst_n`` edge can never capture half a table command. The
 asynchronously asserted reset gates only the handshake outputs
-``req_ready``, ``res_valid`` and ``reg_ack``. The core reset is held for at
-least 16 cycles from the cycle in which it is first seen, and is sent to the
-slices through one register per arm.
+``req_ready``, ``res_valid`` and ``reg_ack``. The core reset is stretched by
+a 15-stage thermometer that fills while it is asserted: counting edges of
+``clk`` from the first after each edge of ``rst_n``, it ends at edge 4 after
+``rst_n`` rises or edge 18 after it fell, whichever is later, and a new fall
+before that end continues it. The thermometer starts from an unknown state
+at power-up, so the first ``rst_n`` must be low for at least 16 cycles. The
+core reset is sent to the slices through one register per arm.
 
 Every clock gate (``mcl_clock_gate``, an ``ICGx1_ASAP7_75t_R``) opens while its
 domain's reset is asserted, and ``scan_en`` drives its test enable.
@@ -223,8 +227,9 @@ Top pipeline and latency
 
 A lookup passes these registers, counted in edges from the one at which
 ``req_valid`` and ``req_ready`` are both high. With no bank conflicts and no
-chains, ``res_valid`` rises 22 cycles after the transfer, against the 28 that
-the specification allows.
+chains, ``res_valid`` is first high at the 22nd rising edge after the one that
+takes the lookup (edge 1 below), against the 28 that the specification
+allows.
 
 .. list-table::
    :header-rows: 1

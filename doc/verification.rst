@@ -68,7 +68,9 @@ the result link it takes the oldest, compares the tag, and compares
 ``res_match``, ``res_rpf_ok``, ``res_rpf_iif``, ``res_index`` and ``res_error``
 with the model. A lookup records the cycle in which it was accepted and the
 first cycle in which ``res_valid`` was high with it at the head. The difference
-is its latency, the figure that the specification bounds by 28 cycles.
+is its latency, in rising edges from the edge that takes it to the first edge
+that samples ``res_valid`` high with it, the figure that the specification
+bounds by 28.
 
 A table write that overlaps a lookup may be seen in its old or its new content,
 entry by entry. The model applies a write when ``reg_req`` rises for
@@ -114,7 +116,9 @@ Checks in every run
        ``reg_req`` has fallen
    * - acknowledge bound
      - ``reg_ack`` within 400 ``reg_clk`` cycles of ``reg_req`` rising while
-       ``res_ready`` is held high (four times that otherwise, as a watchdog)
+       ``res_ready`` is held high (four times that otherwise, as a watchdog),
+       in every run; the specification gives the bound with no probe walking
+       a chain, and the runs' chains are short enough to stay within it
    * - ready after reset
      - ``req_ready`` low at every ``clk`` edge before, and high at, edge 21
        after ``rst_n`` rises or edge 35 after it fell, whichever is later
@@ -262,7 +266,7 @@ high (even slices) or high 60% of cycles (odd slices), then 40 each at limits 0
 and 1 with ``res_ready`` high 80% of cycles. During the first burst a field
 entry of the slice is read through ``TABLE_CMD`` and must equal the model's,
 and one table change is made, both over the busy field link. Every result is
-checked against the model, each hotspot must have 48 lookups in flight at
+checked against the model, each hotspot must have 48 lookups in the window at
 once (the ``WINDOW`` of the specification), and some lookup of the run must
 end at the chain limit.
 
@@ -630,32 +634,19 @@ The bench takes these readings, and each can be argued:
 
 * Register bits that the map does not list read 0, and ``CLEAR`` and
   ``TABLE_CMD`` read 0.
-* ``GROUP_LEN`` stores 8 for a written value whose bits 4:0 are below 8. The
-  bench avoids writes with bits 4:0 below 8 and higher bits set.
-* ``TABLE_INDEX``, ``TABLE_WDATA_LO`` and ``TABLE_WDATA_HI`` return to 0 on
-  ``rst_n``, as the register map gives them a reset value and they live on
-  ``clk``.
 * ``PORT_STATUS`` bit 0 describes the access just before the read, even when
   that access was itself a read of ``PORT_STATUS``.
-* An access made in the first ``reg_clk`` cycle after ``rst_n`` rises is made
-  while the core is leaving reset, so it must be reported as aborted.
 * ``reg_ack`` after a ``reg_rst_n`` that cut an access is not counted as a
   completion of that access, and the master may start a new access in the
   first cycle after the release.
 * A lookup accepted in a cycle after ``reg_ack`` rose sees the new table
   content. The bench takes the time at which ``reg_ack`` rose, not the
   ``reg_clk`` edge at which it is sampled.
-* ``GROUP_LEN`` and ``CHAIN_LIMIT`` are written only while no lookup is in
-  flight, since the specification does not say which lookups see a change.
 * The specification bounds a chain step in contention but not the wait of a
   probe queued behind a table command on the field link, so with a table write
   the field walk of the ``chains`` pair is checked for its result only.
 * The contended bound allows a later lookup one cycle after the result of the
   lookup ahead of it, since results leave in order.
-* The busy bit of ``STATUS`` cannot be seen during a clear, because the port is
-  held by the clear until it ends, so only its 0 after the clear is checked.
-* The 12 ``reg_clk`` cycles of abort answers are counted from ``rst_n`` rising
-  to ``reg_req`` rising: a request that rises later must not be aborted.
 * A register write cut by ``reg_rst_n`` is either taken by the core, whose
   effect then stands, or not; the bench cannot tell which, so either value is
   accepted.

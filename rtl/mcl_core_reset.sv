@@ -25,8 +25,9 @@ module mcl_core_reset (
   );
 
   // SYNCHRONOUS RESET
-  // The stretch is a thermometer of ones, not a counter, because it flushes
-  // an unknown power-up value by itself.
+  // The stretch is a thermometer of ones, not a counter, so that a reset held
+  // for 16 cycles fills every stage and flushes an unknown power-up value.
+  // A shorter first reset after power-up may end early or leave it unknown.
   always_ff @(posedge clk) begin
     reset_seen_n <= async_reset_n;
 
