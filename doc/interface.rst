@@ -465,11 +465,11 @@ Resets
 
 Each clock domain has its own reset. Both are asserted asynchronously and
 released synchronously inside the block. The minimum low width is one cycle of
-the domain's clock, with the clock running. The first ``rst_n`` after
-power-up must be low for at least 16 cycles of ``clk``, because the block's
-own core reset starts from an unknown state and a shorter first reset may
-end it early. ``test_mode`` at 1 hands both
-resets to the tester; the block is then not used for lookups.
+the domain's clock, with the clock running. The first ``rst_n`` after power-up
+must be low for at least 16 cycles of ``clk``, because the block's own core
+reset starts from an unknown state and a shorter first reset may end it early.
+``test_mode`` at 1 hands both resets to the tester; the block is then not used
+for lookups.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^
@@ -478,72 +478,70 @@ While ``rst_n`` is low, ``req_ready`` and ``res_valid`` are low. They fall
 asynchronously with ``rst_n``, within one ``clk`` period of its fall at the
 pin as seen by a receiver that keeps the port budgets (the block takes the
 period less each output budget), so no transfer completes at an edge that
-comes one period or more after ``rst_n`` falls while it is still low. The reset empties every lookup in flight, whose results are
-never delivered, and restores ``GROUP_LEN``, ``CHAIN_LIMIT``, ``STATUS``, ``TABLE_INDEX`` and
-``TABLE_WDATA`` to their reset values. The table contents and ``TABLE_RDATA`` are kept, except
-that a clear cut by the reset leaves the arrays partly cleared. After
-``rst_n`` rises, the slices return their credits, which sets ``STATUS`` bit 1
-and lets ``req_ready`` rise, within 40 cycles. Counting the first rising edge
-of ``clk`` after an edge of ``rst_n`` as edge 1, the block's own reset ends
-at edge 4 after ``rst_n`` rises or at edge 18 after it fell, whichever is
-later, and ``req_ready`` is first high at edge 21 after ``rst_n`` rises, or at
-edge 35 after it fell if that is later (a reset shorter than 14 cycles, which
-the block stretches). A fall of ``rst_n`` whose first edge comes before the
-block's own reset has ended continues that reset: ``req_ready`` is then first
-high at edge 21 after the last rise, or at edge 35 after the fall that began
-the reset, whichever is later. The first lookup offered then is accepted and
-resolved normally.
+comes one period or more after ``rst_n`` falls while it is still low. The
+reset empties every lookup in flight, whose results are never delivered, and
+restores ``GROUP_LEN``, ``CHAIN_LIMIT``, ``STATUS``, ``TABLE_INDEX`` and
+``TABLE_WDATA`` to their reset values. The table contents and ``TABLE_RDATA``
+are kept, except that a clear cut by the reset leaves the arrays partly
+cleared. After ``rst_n`` rises, the slices return their credits, which sets
+``STATUS`` bit 1 and lets ``req_ready`` rise, within 40 cycles. Counting the
+first rising edge of ``clk`` after an edge of ``rst_n`` as edge 1, the block's
+own reset ends at edge 4 after ``rst_n`` rises or at edge 18 after it fell,
+whichever is later, and ``req_ready`` is first high at edge 21 after ``rst_n``
+rises, or at edge 35 after it fell if that is later (a reset shorter than 14
+cycles, which the block stretches). A fall of ``rst_n`` whose first edge comes
+before the block's own reset has ended continues that reset: ``req_ready`` is
+then first high at edge 21 after the last rise, or at edge 35 after the fall
+that began the reset, whichever is later. The first lookup offered then is
+accepted and resolved normally.
 
 A register access that the core reset cuts, or that is requested while the
 core is in reset or leaving it, is completed on the ``reg_clk`` side with
 ``reg_ack`` and bit 0 of ``PORT_STATUS`` set. Such an access may have taken
-effect or not, and it is never executed twice. A table command cut in this
-way has written the entry that was staged before the reset, or nothing. The
-register side answers accesses as aborted from the time it sees the core
-reset until the core has left reset, an access has been answered as aborted,
-and the core has seen the request low. This lasts until after ``STATUS``
-bit 1 is set, so no access holds the block before ``req_ready`` rises, and
-the first access that the core executes reads that bit set. With
-``res_ready`` high and no probe walking a chain, every access is
-acknowledged within 400 ``reg_clk`` cycles of ``reg_req`` rising. Chains
-lengthen the wait of an access that waits for lookups: a ``CLEAR`` waits
-until no lookup is in flight, and a table command or ``CHAIN_LIMIT`` write
-waits for the probes queued ahead of it at each slice that it goes to, so
-each chain step of those probes lengthens the wait by at most the step's
-cost given under Order, latency and rate.
+effect or not, and it is never executed twice. A table command cut in this way
+has written the entry that was staged before the reset, or nothing. The
+register side answers accesses as aborted from the time it sees the core reset
+until the core has left reset, an access has been answered as aborted, and the
+core has seen the request low. This lasts until after ``STATUS`` bit 1 is set,
+so no access holds the block before ``req_ready`` rises, and the first access
+that the core executes reads that bit set. With ``res_ready`` high and no
+probe walking a chain, every access is acknowledged within 400 ``reg_clk``
+cycles of ``reg_req`` rising. Chains lengthen the wait of an access that waits
+for lookups: a ``CLEAR`` waits until no lookup is in flight, and a table
+command or ``CHAIN_LIMIT`` write waits for the probes queued ahead of it at
+each slice that it goes to, so each chain step of those probes lengthens the
+wait by at most the step's cost given under Order, latency and rate.
 
-Every core reset, the one at power-up included, is reported in this way.
-When the reset cuts no access and none is requested while the core is in
-reset or leaving it, the next access to reach the core is aborted, however
-late it comes. Once an access has been answered as aborted, and with no
-``reg_rst_n`` since ``rst_n`` fell, every access whose ``reg_req`` rises
-after the 12th rising edge of ``reg_clk`` that follows the rise of ``rst_n``
-is executed. A ``PORT_STATUS`` access never
-reaches the core. After an aborted access, software writes ``GROUP_LEN``
-and ``CHAIN_LIMIT`` again where it had changed them, writes
-``TABLE_INDEX``, ``TABLE_WDATA_LO`` and ``TABLE_WDATA_HI`` again before it
-repeats a table command, and then repeats the access. The first access after
-power-up is therefore aborted, and software issues its first ``CLEAR`` until
-``PORT_STATUS`` bit 0 reads 0.
+Every core reset, the one at power-up included, is reported in this way. When
+the reset cuts no access and none is requested while the core is in reset or
+leaving it, the next access to reach the core is aborted, however late it
+comes. Once an access has been answered as aborted, and with no ``reg_rst_n``
+since ``rst_n`` fell, every access whose ``reg_req`` rises after the 12th
+rising edge of ``reg_clk`` that follows the rise of ``rst_n`` is executed. A
+``PORT_STATUS`` access never reaches the core. After an aborted access,
+software writes ``GROUP_LEN`` and ``CHAIN_LIMIT`` again where it had changed
+them, writes ``TABLE_INDEX``, ``TABLE_WDATA_LO`` and ``TABLE_WDATA_HI`` again
+before it repeats a table command, and then repeats the access. The first
+access after power-up is therefore aborted, and software issues its first
+``CLEAR`` until ``PORT_STATUS`` bit 0 reads 0.
 
 Register port reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low, and the port takes no
-request. ``reg_ack`` falls asynchronously with ``reg_rst_n``, within one
-``reg_clk`` period of its fall at the pin as seen by a master that keeps the
-port budget (the block takes the period less the output budget). The reset clears bit 0 of
+While ``reg_rst_n`` is low, ``reg_ack`` is low, and the port takes no request.
+``reg_ack`` falls asynchronously with ``reg_rst_n``, within one ``reg_clk``
+period of its fall at the pin as seen by a master that keeps the port budget
+(the block takes the period less the output budget). The reset clears bit 0 of
 ``PORT_STATUS`` and keeps bit 1, because a clear that the core has taken goes
 on and may still be cut by a core reset. A core reset that the register side
-has not yet reported is still reported on the next access. An access that
-the core has already started is completed by the core without an
-acknowledge, and its effect stands. A request made after
-``reg_rst_n`` rises is a new access, executed once and acknowledged normally.
-The port takes no request at the first three rising edges of ``reg_clk`` after
-``reg_rst_n`` rises; it takes a request at the first rising edge, from the
-fourth on, at which ``reg_req`` is high. A release in the same instant as a
-``reg_clk`` edge may count that edge or not.
-Lookups continue undisturbed through a register port reset.
+has not yet reported is still reported on the next access. An access that the
+core has already started is completed by the core without an acknowledge, and
+its effect stands. A request made after ``reg_rst_n`` rises is a new access,
+executed once and acknowledged normally. The port takes no request at the
+first three rising edges of ``reg_clk`` after ``reg_rst_n`` rises; it takes a
+request at the first rising edge, from the fourth on, at which ``reg_req`` is
+high. A release in the same instant as a ``reg_clk`` edge may count that edge
+or not. Lookups continue undisturbed through a register port reset.
 
 Scan
 ----
