@@ -235,25 +235,25 @@ port budgets and modes of release 1.0. What changes for chip integration:
   SDC.
 * The bound on the asynchronous inputs and the crossings between ``clk``
   and ``reg_clk`` is one core period, 833 ps.
-* The clock insertion from ``clk`` to the top's registers is about 507 ps at
-  SS and 328 ps at FF (run 20, routed), against 646 and 372 ps in release
-  1.0, since the grade's trunks, delay line and register trees use SLVT
+* The clock insertion from ``clk`` to the top's registers is about 516 ps at
+  SS and 336 ps at FF (run 39, the sign-off's mean arrival at the port
+  registers), against 650 and 368 ps in release 1.0, since the grade's trunks, delay line and register trees use SLVT
   buffers. The views carry it as before.
 * The virus power rises with the clock; the slice's virus power is
-  11.03 mW at 833 ps (10.36 mW in release 1.0) and the top's own cells
-  take 10.05 mW (7.95 mW in release 1.0), so the block's virus power is
-  98.3 mW against 90.8 mW (the sign-off's power check at SS, run 36, an
-  estimate from the SRAM's typical view). After the grade's ECO the
-  block's own drop is 1.36% (VDD) and 1.42% (VSS), and the flat drop at
-  1.25 times the virus power 2.08% (run 36).
+  11.14 mW at 833 ps (10.37 mW in release 1.0) and the top's own cells
+  take 9.72 mW (7.85 mW in release 1.0), so the block's virus power is
+  98.8 mW against 90.8 mW (the sign-off's power check at SS, runs 39 and
+  38, an estimate from the SRAM's typical view). After the grade's ECO the
+  block's own drop is 1.37% (VDD) and 1.44% (VSS), and the flat drop at
+  1.25 times the virus power 2.10% (run 39).
 * Leakage at SS: 0.41 mW a slice and 1.45 mW in the top's own cells
-  (run 36), against 0.93 mW in release 1.0's top (run 32). Since release 1.2 a
+  (run 39), against 0.78 mW in release 1.0's top (run 38). Since release 1.2 a
   recovery stage steps the top's data path cells back from SLVT where the
   routed paths keep their margin; 1.1.1's grade leaked 2.72 mW there
   (run 30).
 * SLVT cells stand in the data paths of the corner and in the top's clock
-  network (7,053 of the top's 121,699 cells, 1,685 of them clock buffers,
-  and 26 of the slice's 10,744; 3.5% of the design).
+  network (6,678 of the top's 119,942 cells and 26 of the slice's 10,744;
+  3.3% of the design, run 39).
 
 Known limits
 ------------

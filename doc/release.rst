@@ -142,3 +142,22 @@ Release commit: fa13924. It adds to b216a46, the commit that run 36 built
 and signed off, only the run's records (the recorded rows of
 ``runs/signoff.csv``, the maps) and the documents; no build input differs,
 and a later grade call without ``--record`` compares with those rows.
+
+After release 1.2
+=================
+
+The commits after release 1.2 are not a release. They mend two reset faults
+of the register port (design review R-6 and R-7), leave the clock ports'
+driver out of the top's views, bound ``reg_rst_n`` to ``reg_ack`` to one
+``reg_clk`` period in place of a false path, and set the top ECO's goals
+from the closed route (runs/register-port.rst). Software sees one change:
+every core reset, the one at power-up included, aborts one register access,
+so the first ``CLEAR`` after power-up is repeated.
+
+The top was laid out again at both grades and signed off in runs 38 and 39
+on commit 630e4bd. The slices pass as in release 1.2. The top after its ECO
+is open on one item at both grades: the set_max_delay of 4 ns on
+``reg_rst_n`` to ``reg_ack`` is over the specification's limit of one core
+period on every set_max_delay, which no bound on that pair can meet beside
+the 1.8 ns output budget. The item stands in ``signoff/pending``, so this
+state is not signed off at the top until the limit is settled.

@@ -17,12 +17,14 @@ grade in ``grade-first.rst``, runs 19 and 20 in ``grade-clock.rst``,
 the runs 21 to 25 of release 1.1 in ``release-1.1.rst``, and runs 26 to 30
 and 32 of release 1.1.1 in ``release-1.1.1.rst``, and runs 31 and 33 to
 37 of release 1.2, the grade's leakage recovery, in
-``leakage-recovery.rst``. ``signoff.csv`` is
+``leakage-recovery.rst``, and runs 38 and 39 of the register port's reset
+mend and the top's constraint changes in ``register-port.rst``. ``signoff.csv`` is
 written by the sign-off command's ``--record``: release 1.0's rows in run
 17, the grade's slice rows in run 22 (unchanged in run 24), the grade's
 top rows in run 24 (equal in run 25), the grade's power figures in
-run 29 (equal in run 30), and the recovered grade's top setup and power
-in run 36.
+run 29 (equal in run 30), the recovered grade's top setup and power
+in run 36, and the figures of the top laid out again after the register
+port's mend in runs 38 and 39.
 
 .. list-table::
    :header-rows: 1
@@ -450,4 +452,24 @@ parasitics before detailed routing and keeps top M6 off the slices' pin edges.
      - 0
      - 0 judged
      - 121,037 placed (top), 10,659 (slice)
+     - 156,784 die (L)
+   * - 38 release 1.0 after the register port's mend and the constraint changes (630e4bd, development build)
+     - both
+     - top laid out again from the RTL; sign-off before and after the ECO, own checks
+     - +34.6 (top, after the ECO; +35.5 before it)
+     - 0
+     - +9.3
+     - 0
+     - 0 judged
+     - 121,853 placed (top), 10,659 (slice)
+     - 156,784 die (L)
+   * - 39 grade 1200 after the register port's mend and the constraint changes (630e4bd, development build)
+     - both
+     - top laid out again from the RTL with the recovery; sign-off before and after the ECO, own checks
+     - +27.9 (top, after the ECO; +25.9 before it)
+     - 0
+     - +8.0
+     - 0
+     - 0 judged
+     - 119,942 placed (top), 6,678 SLVT; 10,744 (slice)
      - 156,784 die (L)

@@ -9,7 +9,7 @@ mcl_slice,excepted_endpoints,0
 mcl_slice,exceptions,2
 mcl_slice,hold_slack_ns,0.009296
 mcl_slice,period_ns,0.888
-mcl_slice,power_mw,10.3611
+mcl_slice,power_mw,10.3699
 mcl_slice,setup_slack_ns,0.089713
 mcl_slice,synth_cells,8884
 mcl_slice,timed_endpoints,12172
@@ -24,7 +24,7 @@ mcl_slice_1200,excepted_endpoints,0
 mcl_slice_1200,exceptions,2
 mcl_slice_1200,hold_slack_ns,0.008288
 mcl_slice_1200,period_ns,0.833
-mcl_slice_1200,power_mw,11.032
+mcl_slice_1200,power_mw,11.1371
 mcl_slice_1200,setup_slack_ns,0.096481
 mcl_slice_1200,synth_cells,8900
 mcl_slice_1200,timed_endpoints,12172
@@ -39,7 +39,7 @@ mcl_slice_1200_eco,excepted_endpoints,0
 mcl_slice_1200_eco,exceptions,2
 mcl_slice_1200_eco,hold_slack_ns,0.008282
 mcl_slice_1200_eco,period_ns,0.833
-mcl_slice_1200_eco,power_mw,11.0326
+mcl_slice_1200_eco,power_mw,11.1376
 mcl_slice_1200_eco,setup_slack_ns,0.096482
 mcl_slice_1200_eco,synth_cells,8900
 mcl_slice_1200_eco,timed_endpoints,12172
@@ -54,7 +54,7 @@ mcl_slice_eco,excepted_endpoints,0
 mcl_slice_eco,exceptions,2
 mcl_slice_eco,hold_slack_ns,0.009306
 mcl_slice_eco,period_ns,0.888
-mcl_slice_eco,power_mw,10.3615
+mcl_slice_eco,power_mw,10.3703
 mcl_slice_eco,setup_slack_ns,0.089713
 mcl_slice_eco,synth_cells,8884
 mcl_slice_eco,timed_endpoints,12172
@@ -62,64 +62,64 @@ mcl_slice_eco,wire_length_um,70446.9
 mcl_top,bench_chain_step_cycles,2
 mcl_top,bench_latency_cycles,22
 mcl_top,bench_lookups_per_kcycle,1000
-mcl_top,cell_area_um2,16731.1
+mcl_top,cell_area_um2,16735.1
 mcl_top,core_area_um2,305423
 mcl_top,die_area_um2,310219
 mcl_top,excepted_endpoints,382
 mcl_top,exceptions,13
-mcl_top,hold_slack_ns,0.008247
-mcl_top,max_delays_ns,0.888
+mcl_top,hold_slack_ns,0.009263
+mcl_top,max_delays_ns,4.888
 mcl_top,period_ns,0.888
-mcl_top,power_mw,90.8343
-mcl_top,setup_slack_ns,0.029136
-mcl_top,synth_cells,94372
+mcl_top,power_mw,90.8102
+mcl_top,setup_slack_ns,0.035542
+mcl_top,synth_cells,94382
 mcl_top,timed_endpoints,59696
-mcl_top,wire_length_um,1.47065e+06
+mcl_top,wire_length_um,1.44134e+06
 mcl_top_1200,bench_chain_step_cycles,2
 mcl_top_1200,bench_latency_cycles,22
 mcl_top_1200,bench_lookups_per_kcycle,1000
-mcl_top_1200,cell_area_um2,16382
+mcl_top_1200,cell_area_um2,16303.7
 mcl_top_1200,core_area_um2,305423
 mcl_top_1200,die_area_um2,310219
 mcl_top_1200,excepted_endpoints,382
 mcl_top_1200,exceptions,13
-mcl_top_1200,hold_slack_ns,0.007535
-mcl_top_1200,max_delays_ns,0.833
+mcl_top_1200,hold_slack_ns,0.008008
+mcl_top_1200,max_delays_ns,4.833
 mcl_top_1200,period_ns,0.833
-mcl_top_1200,power_mw,98.3125
-mcl_top_1200,setup_slack_ns,0.023557
-mcl_top_1200,synth_cells,96237
+mcl_top_1200,power_mw,98.8224
+mcl_top_1200,setup_slack_ns,0.025888
+mcl_top_1200,synth_cells,96373
 mcl_top_1200,timed_endpoints,59696
-mcl_top_1200,wire_length_um,1.50867e+06
+mcl_top_1200,wire_length_um,1.43707e+06
 mcl_top_1200_eco,bench_chain_step_cycles,2
 mcl_top_1200_eco,bench_latency_cycles,22
 mcl_top_1200_eco,bench_lookups_per_kcycle,1000
-mcl_top_1200_eco,cell_area_um2,16382
+mcl_top_1200_eco,cell_area_um2,16303.7
 mcl_top_1200_eco,core_area_um2,305423
 mcl_top_1200_eco,die_area_um2,310219
 mcl_top_1200_eco,excepted_endpoints,382
 mcl_top_1200_eco,exceptions,13
-mcl_top_1200_eco,hold_slack_ns,0.007535
-mcl_top_1200_eco,max_delays_ns,0.833
+mcl_top_1200_eco,hold_slack_ns,0.008011
+mcl_top_1200_eco,max_delays_ns,4.833
 mcl_top_1200_eco,period_ns,0.833
-mcl_top_1200_eco,power_mw,98.3102
-mcl_top_1200_eco,setup_slack_ns,0.025009
-mcl_top_1200_eco,synth_cells,96237
+mcl_top_1200_eco,power_mw,98.8184
+mcl_top_1200_eco,setup_slack_ns,0.027878
+mcl_top_1200_eco,synth_cells,96373
 mcl_top_1200_eco,timed_endpoints,59696
-mcl_top_1200_eco,wire_length_um,1.50867e+06
+mcl_top_1200_eco,wire_length_um,1.43707e+06
 mcl_top_eco,bench_chain_step_cycles,2
 mcl_top_eco,bench_latency_cycles,22
 mcl_top_eco,bench_lookups_per_kcycle,1000
-mcl_top_eco,cell_area_um2,16731.1
+mcl_top_eco,cell_area_um2,16735.1
 mcl_top_eco,core_area_um2,305423
 mcl_top_eco,die_area_um2,310219
 mcl_top_eco,excepted_endpoints,382
 mcl_top_eco,exceptions,13
-mcl_top_eco,hold_slack_ns,0.008247
-mcl_top_eco,max_delays_ns,0.888
+mcl_top_eco,hold_slack_ns,0.009263
+mcl_top_eco,max_delays_ns,4.888
 mcl_top_eco,period_ns,0.888
-mcl_top_eco,power_mw,90.8344
-mcl_top_eco,setup_slack_ns,0.031277
-mcl_top_eco,synth_cells,94372
+mcl_top_eco,power_mw,90.8104
+mcl_top_eco,setup_slack_ns,0.034637
+mcl_top_eco,synth_cells,94382
 mcl_top_eco,timed_endpoints,59696
-mcl_top_eco,wire_length_um,1.47065e+06
+mcl_top_eco,wire_length_um,1.44134e+06
