@@ -154,7 +154,7 @@ from the closed route (runs/register-port.rst). Software sees one change:
 every core reset, the one at power-up included, aborts one register access,
 so the first ``CLEAR`` after power-up is repeated.
 
-The top was laid out again at both grades and signed off in runs 38 and 39
+The top was laid out again at both grades and run through sign-off in runs 38 and 39
 on commit 630e4bd. The slices pass as in release 1.2. The top after its ECO
 is open on one item at both grades: the set_max_delay of 4 ns on
 ``reg_rst_n`` to ``reg_ack`` is over the specification's limit of one core

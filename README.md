@@ -20,7 +20,7 @@ clear-pending bit through its own reset (design review R-6 and R-7), the
 top's views leave out the clock ports' driver, `reg_rst_n` to `reg_ack` has
 a bound of one `reg_clk` period in place of a false path, and the top ECO's
 goals follow the closed route. The top was laid out again from the RTL at
-both grades and signed off in runs 38 (1.125 GHz) and 39 (1.2 GHz) on
+both grades and run through sign-off in runs 38 (1.125 GHz) and 39 (1.2 GHz) on
 commit 630e4bd (runs/register-port.rst). Both slices pass before and after
 their ECOs (SIGNOFF PASS). The top after its ECO passes every check but one
 limit item, which stays open (SIGNOFF OPEN): the specification's limit of
