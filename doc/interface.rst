@@ -515,15 +515,17 @@ wait by at most the step's cost given under Order, latency and rate.
 Every core reset, the one at power-up included, is reported in this way. When
 the reset cuts no access and none is requested while the core is in reset or
 leaving it, the next access to reach the core is aborted, however late it
-comes. Once an access has been answered as aborted, and with no ``reg_rst_n``
-since ``rst_n`` fell, every access whose ``reg_req`` rises after the 12th
-rising edge of ``reg_clk`` that follows the rise of ``rst_n`` is executed. A
-``PORT_STATUS`` access never reaches the core. After an aborted access,
-software writes ``GROUP_LEN`` and ``CHAIN_LIMIT`` again where it had changed
-them, writes ``TABLE_INDEX``, ``TABLE_WDATA_LO`` and ``TABLE_WDATA_HI`` again
-before it repeats a table command, and then repeats the access. The first
-access after power-up is therefore aborted, and software issues its first
-``CLEAR`` until ``PORT_STATUS`` bit 0 reads 0.
+comes. A core reset that falls while the register side still answers accesses
+as aborted for an earlier one is reported with it. Once an access has been
+answered as aborted, and with no ``reg_rst_n`` since ``rst_n`` fell, every
+access whose ``reg_req`` rises after the 12th rising edge of ``reg_clk`` that
+follows the rise of ``rst_n`` is executed. A ``PORT_STATUS`` access never
+reaches the core. After an aborted access, software writes ``GROUP_LEN`` and
+``CHAIN_LIMIT`` again where it had changed them, writes ``TABLE_INDEX``,
+``TABLE_WDATA_LO`` and ``TABLE_WDATA_HI`` again before it repeats a table
+command, and then repeats the access. The first access after power-up is
+therefore aborted, and software issues its first ``CLEAR`` until
+``PORT_STATUS`` bit 0 reads 0.
 
 Register port reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -537,11 +539,12 @@ on and may still be cut by a core reset. A core reset that the register side
 has not yet reported is still reported on the next access. An access that the
 core has already started is completed by the core without an acknowledge, and
 its effect stands. A request made after ``reg_rst_n`` rises is a new access,
-executed once and acknowledged normally. The port takes no request at the
-first three rising edges of ``reg_clk`` after ``reg_rst_n`` rises; it takes a
-request at the first rising edge, from the fourth on, at which ``reg_req`` is
-high. A release in the same instant as a ``reg_clk`` edge may count that edge
-or not. Lookups continue undisturbed through a register port reset.
+acknowledged normally, and executed once unless it reports a core reset. The
+port takes no request at the first three rising edges of ``reg_clk`` after
+``reg_rst_n`` rises; it takes a request at the first rising edge, from the
+fourth on, at which ``reg_req`` is high. A release in the same instant as a
+``reg_clk`` edge may count that edge or not. Lookups continue undisturbed
+through a register port reset.
 
 Scan
 ----
