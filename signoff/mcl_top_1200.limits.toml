@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 190000                      # twice the 95,000 cells of the top's own logic at WINDOW 48: a ceiling
 
 [timing]
-max_delay_ns = 0.833                # crossings and asynchronous inputs, one core period
+max_delay_ns = 4.0                  # longest set_max_delay: one reg_clk period, for reg_rst_n to reg_ack beside its 1.8 ns output budget
 
 [[timing.clock]]
 name = "clk"
