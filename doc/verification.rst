@@ -227,8 +227,11 @@ Runs
        ``reg_rst_n``; ``reg_rst_n`` during a clear; a ``GROUP_LEN`` write cut
        by ``reg_rst_n`` at 21 times from 0.3 to 11.3 ns after its request;
        ``PORT_STATUS`` reads first seen at the third, fourth and fifth
-       ``reg_clk`` edge after ``reg_rst_n`` rises; a clear cut by
-       ``reg_rst_n`` and then by ``rst_n``, and by both within 2 ns
+       ``reg_clk`` edge after ``reg_rst_n`` rises; ``reg_rst_n`` in the
+       cycle after the port takes an access, with a core reset not yet
+       reported; a ``CLEAR`` request that ``reg_rst_n`` cuts before the port
+       takes it; a clear cut by ``reg_rst_n`` and then by ``rst_n``, and by
+       both within 2 ns
      - see below
      - DR-8, R-2
    * - ``regs``
@@ -358,6 +361,21 @@ Register port reset
   request, before or after the core has taken it, leaves the old or the new
   value, ``PORT_STATUS`` reads 0 after it, the next access is acknowledged,
   and lookups then resolve with the length read back.
+* A route in slice 0, the staging registers written for another slice, then
+  ``rst_n`` for 10 cycles with the port idle. 20 ``reg_clk`` cycles later a
+  ``TABLE_CMD`` write (or an ``ID`` read, after ``GROUP_LEN`` and
+  ``CHAIN_LIMIT`` writes) is cut by ``reg_rst_n`` falling 1.25 to 1.75
+  ``reg_clk`` periods after its request (three points drawn by the seed),
+  after the port has taken it and before the next edge. The command repeated
+  8 cycles after the release must be answered as aborted (``PORT_STATUS``
+  1), the route and the unwritten staged entry must keep their values, and
+  ``GROUP_LEN`` and ``CHAIN_LIMIT`` read their reset values. The command
+  repeated after restaging takes effect once.
+* A ``CLEAR`` request cut by ``reg_rst_n`` 0.2 to 0.7 ``reg_clk`` periods
+  after it rises, before the port can take it, with ``reg_req`` held over the
+  next edge and ``reg_rst_n`` low 2.5 to 3.5 cycles (three points drawn by
+  the seed): ``PORT_STATUS`` reads 0 ten cycles after the release, and ten
+  entries in four slices and all three arrays keep their values.
 * Release: after a ``reg_rst_n`` over two ``reg_clk`` edges, a ``PORT_STATUS``
   read whose request is first seen at edge 3, 4 or 5 after the release must
   be seen acknowledged at edge 5, 5 and 6: the port takes it at the fourth

@@ -1983,6 +1983,239 @@ module mcl_tb;
     end
   endtask
 
+  // CORE RESET REPORT THROUGH A PORT RESET
+  // rst_n falls between accesses, and reg_rst_n falls in the reg_clk cycle after the
+  // port takes the next access, whose reg_ack never rises. No access has reported the
+  // core reset, so the access that the master repeats after the release must be
+  // answered as aborted. The reset returns the staging registers to 0, so a TABLE_CMD
+  // executed in its place would write 0 to slice 0's field entry 0, which holds a route.
+  task automatic core_reset_report_round(bit read_id, real fall_periods, bit [11:0] source_class,
+                                         bit [63:0] route_entry, output bit [31:0] other);
+    bit [63:0] staged;
+    bit [63:0] got;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [15:0] address;
+    string what;
+    int slice;
+    int index;
+    int length;
+    int limit;
+    int id;
+
+    slice = pick(1, 7);
+    other = builder.free_key(KIND_SOURCE, slice, 32'h0D000000, 32'h00FFFFFF);
+    index = bucket_of(KIND_SOURCE, other);
+    staged = field_entry(KIND_SOURCE, other, source_class);
+    address = read_id ? ADDR_ID : ADDR_TABLE_CMD;
+    data = read_id ? 32'h0 : 32'h1;
+    what = read_id ? "ID read" : "TABLE_CMD";
+    what = $sformatf("%s, reg_rst_n %0.2f reg_clk periods after reg_req", what, fall_periods);
+
+    // configuration and staging, each write executed
+    if (read_id) begin
+      length = pick(9, 23);
+      limit = pick(1, 7);
+      set_config(length, limit);
+      expect_register(ADDR_GROUP_LEN, 32'(length), "GROUP_LEN before rst_n");
+      expect_register(ADDR_CHAIN_LIMIT, 32'(limit), "CHAIN_LIMIT before rst_n");
+    end
+    write_register(ADDR_TABLE_INDEX, table_index(slice, ARRAY_FIELD, index));
+    expect_register(ADDR_PORT_STATUS, 32'h0, "after TABLE_INDEX was staged");
+    write_register(ADDR_TABLE_WDATA_LO, staged[31:0]);
+    expect_register(ADDR_PORT_STATUS, 32'h0, "after TABLE_WDATA_LO was staged");
+    write_register(ADDR_TABLE_WDATA_HI, staged[63:32]);
+    expect_register(ADDR_PORT_STATUS, 32'h0, "after TABLE_WDATA_HI was staged");
+
+    // rst_n with the port idle
+    @(posedge clk);
+    #(0.3 * period_ns);
+    core_reset_pulse(10.0 * period_ns);
+    wait_ready(1'b1);
+    repeat (20) @(posedge reg_clk);
+
+    // access cut in the cycle after the port takes it
+    issue(!read_id, address, data, id);
+    while (reg_req !== 1'b1) @(posedge reg_req);
+    port_reset(fall_periods * REG_PERIOD_NS);
+    complete(id, value);
+    if (access_acked_last) fail($sformatf("%s: access cut by reg_rst_n was acknowledged", what));
+
+    // the master repeats it
+    repeat (8) @(posedge reg_clk);
+    issue(!read_id, address, data, id);
+    complete(id, value);
+    if (!access_acked_last) fail($sformatf("%s: access repeated after reg_rst_n was not acknowledged", what));
+    read_register(ADDR_PORT_STATUS, value);
+    if (!value[0])
+      fail($sformatf("first access after a register port reset was not aborted, so the core reset that no access had reported went unseen (%s, PORT_STATUS 0x%08h)",
+                     what, value));
+    else if (value != 32'h1)
+      fail($sformatf("PORT_STATUS 0x%08h after the access repeated after reg_rst_n (%s)", value, what));
+
+    // what software finds after the report
+    if (read_id) begin
+      expect_register(ADDR_GROUP_LEN, 32'd24, "GROUP_LEN after rst_n and reg_rst_n");
+      expect_register(ADDR_CHAIN_LIMIT, 32'd8, "CHAIN_LIMIT after rst_n and reg_rst_n");
+    end
+    table_read(0, ARRAY_FIELD, 0, got);
+    if (got != route_entry) begin
+      fail($sformatf("route lost: slice 0 field entry 0 reads 0x%016h after the access repeated after reg_rst_n, expected 0x%016h (%s)",
+                     got, route_entry, what));
+      model.entries[0][ARRAY_FIELD][0] = got;
+      table_write(0, ARRAY_FIELD, 0, route_entry);
+    end
+    table_read(slice, ARRAY_FIELD, index, got);
+    if (got != 64'h0) begin
+      fail($sformatf("access repeated after reg_rst_n wrote slice %0d field entry %0d with 0x%016h (%s)",
+                     slice, index, got, what));
+      model.entries[slice][ARRAY_FIELD][index] = got;
+    end
+
+    // software writes again what the reset restored, and repeats
+    if (read_id) begin
+      expect_register(ADDR_ID, ID_VALUE, "ID read repeated after the core reset was reported");
+      set_config(length, limit);
+      expect_register(ADDR_GROUP_LEN, 32'(length), "GROUP_LEN written again after the report");
+      expect_register(ADDR_CHAIN_LIMIT, 32'(limit), "CHAIN_LIMIT written again after the report");
+    end
+    table_write(slice, ARRAY_FIELD, index, staged);
+    expect_register(ADDR_PORT_STATUS, 32'h0, "TABLE_CMD repeated after the core reset was reported");
+    table_read(slice, ARRAY_FIELD, index, got);
+    if (got != staged)
+      fail($sformatf("slice %0d field entry %0d reads 0x%016h after the repeated TABLE_CMD, expected 0x%016h",
+                     slice, index, got, staged));
+    table_read(0, ARRAY_FIELD, 0, got);
+    if (got != route_entry)
+      fail($sformatf("slice 0 field entry 0 reads 0x%016h after the repeated TABLE_CMD, expected 0x%016h",
+                     got, route_entry));
+  endtask
+
+  // Three fall positions spread over 1.25 to 1.75 periods, each with a TABLE_CMD and
+  // with an ID read as the cut access.
+  task automatic core_reset_report_after_port_reset();
+    bit [11:0] source_class;
+    bit [11:0] group_class;
+    bit [31:0] source;
+    bit [31:0] group;
+    bit [31:0] other;
+    bit [31:0] others[$];
+    bit [63:0] route_entry;
+    real fall_periods;
+    int latency;
+
+    drain();
+    source_class = 12'hB61;
+    group_class = 12'hB62;
+    source = find_key(KIND_SOURCE, 0, 0, 32'h0B000000, 32'h00FFFFFF);
+    group = builder.free_key(KIND_GROUP, -1, 32'hE9000000, 32'h00FFFFFF);
+    void'(model.insert(field_entry(KIND_SOURCE, source, source_class)));
+    void'(model.insert(field_entry(KIND_GROUP, group, group_class)));
+    void'(model.insert(cross_entry(KIND_SG_GROUP, source_class, group_class, 10'(pick(0, 7)),
+                                   16'($urandom))));
+    load_writes();
+    route_entry = model.entries[0][ARRAY_FIELD][0];
+
+    for (int point = 0; point < 3; point++) begin
+      for (int read_id = 0; read_id < 2; read_id++) begin
+        fall_periods = 1.25 + 0.5 * (real'(point) + real'(pick(0, 999)) / 1000.0) / 3.0;
+        core_reset_report_round(read_id[0], fall_periods, source_class, route_entry, other);
+        others.push_back(other);
+      end
+    end
+    set_config(24, 8);
+
+    // every source resolves through the route
+    send_alone(make_lookup(group, source), latency);
+    foreach (others[o]) send_alone(make_lookup(group, others[o]), latency);
+  endtask
+
+  // CLEAR REQUESTED AS REG_RST_N FALLS
+  // Decoys at free places of three slices, one in each array, and slice 0's field
+  // entry 0, are read back after each round.
+  task automatic mark_arrays(ref int places[$]);
+    int slices [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int index;
+    places.delete();
+    slices.shuffle();
+    for (int s = 0; s < 3; s++) begin
+      for (int a = 0; a < 3; a++) begin
+        index = (a == ARRAY_OVERFLOW) ? pick(200, 255) : pick(0, 255);
+        while (model.entries[slices[s]][a][index] != 64'h0 ||
+               (a == ARRAY_OVERFLOW && model.overflow_used[slices[s]][index]))
+          index = (a == ARRAY_OVERFLOW) ? 200 + (index - 199) % 56 : (index + 1) % 256;
+        table_write(slices[s], a, index, model.decoy());
+        places.push_back(1024 * slices[s] + 256 * a + index);
+      end
+    end
+    places.push_back(0);
+  endtask
+
+  // reg_req for a CLEAR rises just after an edge, and reg_rst_n falls before the next
+  // one, at which reg_req is still high. The request is driven here rather than by the
+  // master process, which would drop it at that edge itself. A port that takes the
+  // request anyway sets PORT_STATUS bit 1, which only a completed clear removes, so
+  // the tables are then cleared and marked again for the next round.
+  task automatic clear_request_at_port_reset();
+    int places[$];
+    bit [63:0] got;
+    bit [31:0] value;
+    real fall_periods;
+    real low_periods;
+    int slice;
+    int array;
+    int index;
+
+    drain();
+    mark_arrays(places);
+    for (int point = 0; point < 3; point++) begin
+      expect_register(ADDR_PORT_STATUS, 32'h0, "before a CLEAR requested as reg_rst_n falls");
+      fall_periods = 0.2 + 0.5 * (real'(point) + real'(pick(0, 999)) / 1000.0) / 3.0;
+      low_periods = 2.5 + (real'(2 - point) + real'(pick(0, 999)) / 1000.0) / 3.0;
+
+      @(posedge reg_clk);
+      #(PORT_HOLD_NS);
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = ADDR_CLEAR;
+      reg_wdata = 32'h1;
+      register_accesses++;
+      #(fall_periods * REG_PERIOD_NS);
+      reg_rst_n = 1'b0;
+      fork
+        begin
+          #(low_periods * REG_PERIOD_NS);
+          reg_rst_n = 1'b1;
+        end
+        begin
+          @(posedge reg_clk);
+          #(PORT_HOLD_NS);
+          reg_req = 1'b0;
+        end
+      join
+      repeat (10) @(posedge reg_clk);
+
+      read_register(ADDR_PORT_STATUS, value);
+      if (value != 32'h0)
+        fail($sformatf("PORT_STATUS bit 1 set by a CLEAR that the port never took: reads 0x%08h, expected 0 (reg_rst_n fell %0.2f reg_clk periods after reg_req, low %0.2f periods)",
+                       value, fall_periods, low_periods));
+      foreach (places[p]) begin
+        slice = places[p] / 1024;
+        array = (places[p] / 256) % 4;
+        index = places[p] % 256;
+        table_read(slice, array, index, got);
+        if (got != model.entries[slice][array][index])
+          fail($sformatf("slice %0d array %0d entry %0d reads 0x%016h after a CLEAR requested as reg_rst_n fell, expected 0x%016h",
+                         slice, array, index, got, model.entries[slice][array][index]));
+      end
+
+      if (value[1]) begin
+        clear_tables();
+        mark_arrays(places);
+      end
+    end
+  endtask
+
   // CLEAR PENDING THROUGH RESETS
   // Decoys in free field buckets of every slice, spread over the indices, so that a
   // clear cut part way leaves some of them.
@@ -2191,6 +2424,10 @@ module mcl_tb;
     drain();
     set_config(24, 8);
     reg_reset_release();
+
+    // a core reset reported through a port reset, and a CLEAR the port never takes
+    core_reset_report_after_port_reset();
+    clear_request_at_port_reset();
 
     // a clear cut by reg_rst_n and then by rst_n, and by both at once
     clear_cut_by_resets(1'b0);
