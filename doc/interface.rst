@@ -531,18 +531,20 @@ Register port reset alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low, and the port takes no request.
-``reg_ack`` falls asynchronously with ``reg_rst_n``, within one ``reg_clk``
-period of its fall at the pin as seen by a master that keeps the port budget
-(the block takes the period less the output budget). The reset clears bit 0 of
-``PORT_STATUS`` and keeps bit 1, because a clear that the core has taken goes
-on and may still be cut by a core reset. A core reset that the register side
-has not yet reported is still reported on the next access. An access that the
-core has already started is completed by the core without an acknowledge, and
-its effect stands. A request made after ``reg_rst_n`` rises is a new access,
-acknowledged normally, and executed once unless it reports a core reset. The
-port takes no request at the first three rising edges of ``reg_clk`` after
-``reg_rst_n`` rises; it takes a request at the first rising edge, from the
-fourth on, at which ``reg_req`` is high. A release in the same instant as a
+The port is in reset at every rising edge of ``reg_clk`` that comes 0.5 ns or
+more after ``reg_rst_n`` falls at the pin, and may or may not be at an edge
+closer to the fall. ``reg_ack`` falls asynchronously with ``reg_rst_n``, within
+one ``reg_clk`` period of its fall at the pin as seen by a master that keeps
+the port budget (the block takes the period less the output budget). The reset
+clears bit 0 of ``PORT_STATUS`` and keeps bit 1, because a clear that the core
+has taken goes on and may still be cut by a core reset. A core reset that the
+register side has not yet reported is still reported on the next access. An
+access that the core has already started is completed by the core without an
+acknowledge, and its effect stands. A request made after ``reg_rst_n`` rises is
+a new access, acknowledged normally, and executed once unless it reports a core
+reset. The port takes no request at the first three rising edges of ``reg_clk``
+after ``reg_rst_n`` rises; it takes a request at the first rising edge, from
+the fourth on, at which ``reg_req`` is high. A release in the same instant as a
 ``reg_clk`` edge may count that edge or not. Lookups continue undisturbed
 through a register port reset.
 

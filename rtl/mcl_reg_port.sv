@@ -2,6 +2,7 @@
 module mcl_reg_port (
   input  logic        reg_clk,
   input  logic        reset_n,
+  input  logic        async_reset_n,      // asserted with reg_rst_n
   // master
   input  logic        reg_req,
   output logic        reg_ack,            // registered, gated by the asynchronous reset in mcl_top
@@ -32,6 +33,7 @@ module mcl_reg_port (
   } port_state_t;
 
   port_state_t state;
+  logic in_reset;
   logic ack_seen;
   logic abort_seen;
   logic aborted;          // PORT_STATUS bit 0
@@ -55,10 +57,17 @@ module mcl_reg_port (
     .q   (abort_seen)
   );
 
+  // PORT RESET
+  // The synchronous reset comes one edge after reg_rst_n falls, so the
+  // asynchronously asserted reset joins it. At an edge at which reg_rst_n is
+  // already low the port takes no request and gives no answer, echo or status
+  // change.
+  assign in_reset = !reset_n || !async_reset_n;
+
   // COMMAND REGISTER
   // Loaded only in IDLE and never reset, because the core can still sample
   // them for a few cycles after a port reset drops port_request.
-  assign start = reset_n && state == PORT_IDLE && reg_req;
+  assign start = !in_reset && state == PORT_IDLE && reg_req;
 
   always_ff @(posedge reg_clk) begin
     if (start) begin
@@ -74,7 +83,7 @@ module mcl_reg_port (
   // Kept through a port reset, because the core goes on with a clear that it
   // has taken, and a core reset may still cut it.
   assign clear_taken = start && reg_write && reg_addr == ADDRESS_CLEAR;
-  assign clear_done = reset_n && state == PORT_REQUEST && ack_seen && clearing;
+  assign clear_done = !in_reset && state == PORT_REQUEST && ack_seen && clearing;
 
   always_ff @(posedge reg_clk) begin
     if (clear_taken) begin
@@ -94,7 +103,7 @@ module mcl_reg_port (
 
   // HANDSHAKE
   always_ff @(posedge reg_clk) begin
-    if (!reset_n) begin
+    if (in_reset) begin
       state <= PORT_IDLE;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
