@@ -13,10 +13,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # The register port reset has no hold check, since its release is synchronized.
 set_false_path -hold -from [get_ports reg_rst_n]
-# The register port's registers act on the reset at the first reg_clk edge
-# after it falls, through the synchronizer's clear, so that the port takes no
-# request at that edge. Bounded to 0.5 ns, the window that the interface
-# specification allows before an edge.
+# The register port's registers also read the reset pin, so that the port
+# takes no request at the first reg_clk edge after the reset falls. Bounded
+# to 0.5 ns, the window that the interface specification allows before an
+# edge.
 set_max_delay 500 -ignore_clock_latency -from [get_ports reg_rst_n] -to [all_registers -clock reg_clk -data_pins]
 
 # CROSSINGS

@@ -165,8 +165,8 @@ less its output budget (2.2 ns). A receiver that keeps the budgets above
 therefore sees each output low within one period of its clock after the
 reset falls at the pin, and no transfer completes at an edge that comes
 later while the reset is low. ``reg_rst_n`` also reaches the register port's
-registers through its synchronizer's clear, bounded to 0.5 ns, so that the
-port is in reset at every ``reg_clk`` edge 0.5 ns or more after the fall.
+registers directly, bounded to 0.5 ns, so that the port is in reset at every
+``reg_clk`` edge 0.5 ns or more after the fall.
 
 Power
 -----

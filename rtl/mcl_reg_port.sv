@@ -2,7 +2,7 @@
 module mcl_reg_port (
   input  logic        reg_clk,
   input  logic        reset_n,
-  input  logic        async_reset_n,      // asserted with reg_rst_n
+  input  logic        reg_rst_n,          // the pin, ahead of reset_n
   // master
   input  logic        reg_req,
   output logic        reg_ack,            // registered, gated by the asynchronous reset in mcl_top
@@ -58,11 +58,11 @@ module mcl_reg_port (
   );
 
   // PORT RESET
-  // The synchronous reset comes one edge after reg_rst_n falls, so the
-  // asynchronously asserted reset joins it. At an edge at which reg_rst_n is
-  // already low the port takes no request and gives no answer, echo or status
-  // change.
-  assign in_reset = !reset_n || !async_reset_n;
+  // The synchronous reset comes one edge after reg_rst_n falls, so the pin
+  // joins it. At an edge at which reg_rst_n is already low the port takes no
+  // request and gives no answer, echo or status change. The release still
+  // waits for the synchronous reset.
+  assign in_reset = !reset_n || !reg_rst_n;
 
   // COMMAND REGISTER
   // Loaded only in IDLE and never reset, because the core can still sample

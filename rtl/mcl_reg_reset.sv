@@ -3,7 +3,7 @@ module mcl_reg_reset (
   input  logic reg_clk,
   input  logic reg_rst_n,
   input  logic test_mode,
-  output logic async_reset_n,   // asserted with reg_rst_n, gates reg_ack and the handshake
+  output logic async_reset_n,   // asserted with reg_rst_n, gates only reg_ack
   output logic port_reset_n     // synchronous on both edges
 );
 

@@ -132,7 +132,7 @@ module mcl_top #(
   mcl_reg_port u_reg_port (
     .reg_clk         (reg_clk),
     .reset_n         (port_reset_n),
-    .async_reset_n   (port_async_reset_n),
+    .reg_rst_n       (reg_rst_n),
     .reg_req         (reg_req),
     .reg_ack         (port_ack),
     .reg_write       (reg_write),

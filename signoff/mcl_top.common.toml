@@ -112,6 +112,13 @@ from = ["rst_n", "reg_rst_n"]
 to = ["u_core_reset.reset_seen_n", "u_reg_reset.port_reset_n"]
 reason = "the register after each reset synchronizer takes the reset's assertion through the synchronizer's clear, at any time, by design; its release comes from the second stage on the clock, and it starts the synchronous reset (stretched to 16 cycles in the core)"
 
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["reg_rst_n"]
+to = ["u_reg_port.state", "u_reg_port.reg_ack", "u_reg_port.reg_rdata", "u_reg_port.port_request", "u_reg_port.port_echo", "u_reg_port.aborted", "u_reg_port.clear_pending", "u_reg_port.port_write", "u_reg_port.port_address", "u_reg_port.port_write_data"]
+reason = "the register port's registers take reg_rst_n's assertion at any time, by design, so that the port is already in reset at the first reg_clk edge after the fall; the constraints bound the path to 0.5 ns, and the release waits for the synchronous reset from the synchronizer"
+
 # Coverage: state codes that no input reaches
 [[coverage.exclude]]
 module = "mcl_reg_core"
