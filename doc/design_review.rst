@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each reading worked concrete
 cases through the plan and recomputed its budgets. A second reading of the
-plan later added five reset and ordering cases (R-1 to R-5), two more reset
-cases found in the implemented register port follow as R-6 and R-7, findings
+plan later added five reset and ordering cases (R-1 to R-5), three more reset
+cases found in the implemented register port follow as R-6 to R-8, findings
 of the implementation that changed the plan follow as I-1 to I-4, and
 the hazards of the 1.2 GHz speed grade as G-1 to G-9. Every finding
 below held for the plan as it then stood; the fix is now part of the
@@ -214,6 +214,21 @@ covers it.
        ``CLEAR`` and cleared only when a ``CLEAR`` completes without abort.
      - ``reg_reset`` run (a clear cut by both resets, apart and together);
        register unit bench
+   * - R-8
+     - ``reg_rst_n`` falls between the ``reg_clk`` edge at which the port
+       takes an access and the next one, after a core reset that no access
+       has reported. The port's synchronous reset comes one edge late, so at
+       that edge the port answers the access as aborted behind the gated
+       ``reg_ack`` and echoes the abort, and the access repeated after the
+       release is executed with the reset staging values. At the same edge a
+       ``CLEAR`` request sets ``PORT_STATUS`` bit 1 although the port never
+       took it.
+     - high
+     - The port's registers read the ``reg_rst_n`` pin beside the
+       synchronous reset, so the port is in reset at every edge 0.5 ns or
+       more after the fall (a set_max_delay on the pin).
+     - ``reg_reset`` run (an access cut in the cycle after it is taken, a
+       ``CLEAR`` request cut before it is taken)
    * - I-1
      - The plan's cell estimates and the ceilings derived from them (36,000
        at the top) lie far below the function at ``WINDOW`` 48: 94,000 cells
