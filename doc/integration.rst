@@ -90,18 +90,18 @@ Clocks and resets
        ``reg_clk``
 
 The block's clock insertion delay from ``clk`` to its registers is about
-650 ps at SS and 368 ps at FF (the sign-off's mean arrival at the top's port
-registers, run 38; the slices' flip-flops lie within the skew figures of
+665 ps at SS and 383 ps at FF (the sign-off's mean arrival at the top's port
+registers, run 41; the slices' flip-flops lie within the skew figures of
 the README). The chip's clock tree should deliver ``clk`` to the block's pin
 that much earlier than to the registers that talk to it, or take the
-insertion delay into the port budgets below. ``reg_clk`` has about 153 ps
-of insertion at SS and 81 ps at FF. The block's Liberty views carry both as
+insertion delay into the port budgets below. ``reg_clk`` has about 122 ps
+of insertion at SS and 64 ps at FF. The block's Liberty views carry both as
 the clock pins' insertion, so a chip flow that balances on the views does
 this by itself. The views leave out any driver at the clock ports, since the
 chip's own tree drives them: with a sharp input transition their clock tree
-path runs from 566 to 644 ps at SS and from 327 to 385 ps at FF for ``clk``,
-and from 137 to 144 ps and 73 to 78 ps for ``reg_clk`` (shortest to
-longest register, rising edge, views of run 38's build).
+path runs from 611 to 686 ps at SS and from 352 to 405 ps at FF for ``clk``,
+and from 101 to 106 ps and 55 to 58 ps for ``reg_clk`` (shortest to
+longest register, rising edge, views of run 41's build).
 
 ``test_mode`` bypasses both reset synchronizers, so the tester controls the
 resets directly; it must be 0 in mission mode. ``scan_en`` and
@@ -183,9 +183,9 @@ The static IR limit of 3% per rail at 1.25 times the power-virus power
 is shared as 0.5% inside a slice and 1.9% at the top, both at 1.0 times
 (2.4% in all). The block uses all of it up to its bumps, so the chip's
 package and bump drop come on top and are not part of this budget.
-The virus power of the block at SS is about 91 mW, of which the 24 SRAMs
+The virus power of the block at SS is about 92 mW, of which the 24 SRAMs
 take about 76 mW. After the IR ECO the block's own drop is 1.72% (VDD) and
-1.70% (VSS) (run 38, an estimate from the SRAM's typical-only view).
+1.70% (VSS) (run 41, an estimate from the SRAM's typical-only view).
 
 Views
 -----

@@ -17,14 +17,15 @@ grade in ``grade-first.rst``, runs 19 and 20 in ``grade-clock.rst``,
 the runs 21 to 25 of release 1.1 in ``release-1.1.rst``, and runs 26 to 30
 and 32 of release 1.1.1 in ``release-1.1.1.rst``, and runs 31 and 33 to
 37 of release 1.2, the grade's leakage recovery, in
-``leakage-recovery.rst``, and runs 38 and 39 of the register port's reset
-mend and the top's constraint changes in ``register-port.rst``. ``signoff.csv`` is
+``leakage-recovery.rst``, runs 38 and 39 of the register port's reset
+mend and the top's constraint changes in ``register-port.rst``, and runs 40
+and 41 of the register port's reset edge in ``port-reset-edge.rst``. ``signoff.csv`` is
 written by the sign-off command's ``--record``: release 1.0's rows in run
 17, the grade's slice rows in run 22 (unchanged in run 24), the grade's
 top rows in run 24 (equal in run 25), the grade's power figures in
 run 29 (equal in run 30), the recovered grade's top setup and power
-in run 36, and the figures of the top laid out again after the register
-port's mend in runs 38 and 39.
+in run 36, the figures of the top laid out again after the register
+port's mend in runs 38 and 39, and after its pin reset in run 41.
 
 .. list-table::
    :header-rows: 1
@@ -472,4 +473,24 @@ parasitics before detailed routing and keeps top M6 off the slices' pin edges.
      - 0
      - 0 judged
      - 119,942 placed (top), 6,678 SLVT; 10,744 (slice)
+     - 156,784 die (L)
+   * - 40 release 1.0, register port reset through the synchronizer's output (2221d84, development build)
+     - top
+     - laid out from the RTL to the ECO views; sign-off slack check of the route
+     - -167.3 (shift mode, ``reg_rst_n`` to the port's registers against 500 ps; the flow read -6.8 in the functional mode after the final extraction)
+     - -8,852
+     - +10.0
+     - 0
+     - not run
+     - not counted
+     - 156,784 die (L)
+   * - 41 release 1.0 after the register port's pin reset and the corrected limit (e7a7cb7, development build)
+     - both
+     - top laid out again from the RTL; sign-off before and after the ECO, own checks
+     - +36.7 (top, after the ECO; +37.5 before it)
+     - 0
+     - +10.9
+     - 0
+     - 0 judged
+     - 129,069 placed (top), 10,659 (slice)
      - 156,784 die (L)

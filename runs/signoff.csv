@@ -62,19 +62,19 @@ mcl_slice_eco,wire_length_um,70446.9
 mcl_top,bench_chain_step_cycles,2
 mcl_top,bench_latency_cycles,22
 mcl_top,bench_lookups_per_kcycle,1000
-mcl_top,cell_area_um2,16735.1
+mcl_top,cell_area_um2,17296.7
 mcl_top,core_area_um2,305423
 mcl_top,die_area_um2,310219
-mcl_top,excepted_endpoints,382
-mcl_top,exceptions,13
-mcl_top,hold_slack_ns,0.009263
-mcl_top,max_delays_ns,4.888
+mcl_top,excepted_endpoints,916
+mcl_top,exceptions,14
+mcl_top,hold_slack_ns,0.010904
+mcl_top,max_delays_ns,5.388
 mcl_top,period_ns,0.888
-mcl_top,power_mw,90.8102
-mcl_top,setup_slack_ns,0.035542
-mcl_top,synth_cells,94382
+mcl_top,power_mw,91.8846
+mcl_top,setup_slack_ns,0.037491
+mcl_top,synth_cells,94468
 mcl_top,timed_endpoints,59696
-mcl_top,wire_length_um,1.44134e+06
+mcl_top,wire_length_um,1.47837e+06
 mcl_top_1200,bench_chain_step_cycles,2
 mcl_top_1200,bench_latency_cycles,22
 mcl_top_1200,bench_lookups_per_kcycle,1000
@@ -110,16 +110,16 @@ mcl_top_1200_eco,wire_length_um,1.43707e+06
 mcl_top_eco,bench_chain_step_cycles,2
 mcl_top_eco,bench_latency_cycles,22
 mcl_top_eco,bench_lookups_per_kcycle,1000
-mcl_top_eco,cell_area_um2,16735.1
+mcl_top_eco,cell_area_um2,17296.7
 mcl_top_eco,core_area_um2,305423
 mcl_top_eco,die_area_um2,310219
-mcl_top_eco,excepted_endpoints,382
-mcl_top_eco,exceptions,13
-mcl_top_eco,hold_slack_ns,0.009263
-mcl_top_eco,max_delays_ns,4.888
+mcl_top_eco,excepted_endpoints,916
+mcl_top_eco,exceptions,14
+mcl_top_eco,hold_slack_ns,0.010913
+mcl_top_eco,max_delays_ns,5.388
 mcl_top_eco,period_ns,0.888
-mcl_top_eco,power_mw,90.8104
-mcl_top_eco,setup_slack_ns,0.034637
-mcl_top_eco,synth_cells,94382
+mcl_top_eco,power_mw,91.8842
+mcl_top_eco,setup_slack_ns,0.036681
+mcl_top_eco,synth_cells,94468
 mcl_top_eco,timed_endpoints,59696
-mcl_top_eco,wire_length_um,1.44134e+06
+mcl_top_eco,wire_length_um,1.47837e+06

@@ -1,0 +1,169 @@
+Register port reset edge and the top's corrected limit
+======================================================
+
+The register port still took one ``reg_clk`` edge after ``reg_rst_n`` fell,
+and the specification's limits now allow the top's set_max_delay of one
+``reg_clk`` period on ``reg_rst_n`` to ``reg_ack``. The slice did not
+change, so only the top was laid out again, from the RTL, at both grades.
+
+The change
+----------
+
+* a2d7eff, limits. The top's limits at both grades give ``max_delay_ns =
+  4.0``, and the pending rows of ``limits/func`` and ``limits/shift`` (and
+  their early rows) are gone. An early sign-off of the top then passed the
+  sdc check, 23 of 23 items.
+* 26b6285, bench. Two cases in the ``reg_reset`` run: an access cut by
+  ``reg_rst_n`` in the cycle after the port takes it, with a core reset not
+  yet reported, and a ``CLEAR`` request cut by ``reg_rst_n`` before the port
+  can take it.
+* 2221d84 and 4dbb355, register port. The port's handshake ran on
+  ``port_reset_n``, which is registered from the synchronizer, so at the
+  first edge after the fall the port could answer an access as aborted
+  behind the gated ``reg_ack``, raise its abort echo, and set the
+  clear-pending bit for a request that it never took. The port now ORs the
+  ``reg_rst_n`` pin into its reset, and a set_max_delay of 0.5 ns bounds the
+  pin to the ``reg_clk`` registers.
+* e7a7cb7, the top ECO's goals from the new closed route.
+
+The bench's new cases fail on the previous RTL at every seed and fall point
+(12 errors at seed 1, the same set at seeds 2 and 3):
+
+.. code-block:: text
+
+   first access after a register port reset was not aborted, so the core reset
+     that no access had reported went unseen (TABLE_CMD, reg_rst_n 1.33 reg_clk
+     periods after reg_req, PORT_STATUS 0x00000000)
+   route lost: slice 0 field entry 0 reads 0x0000000000000000 after the access
+     repeated after reg_rst_n, expected 0x80b632aafb610000
+   first access after a register port reset was not aborted ... (ID read,
+     reg_rst_n 1.31 reg_clk periods after reg_req, PORT_STATUS 0x00000000)
+   PORT_STATUS bit 1 set by a CLEAR that the port never took: reads 0x00000002,
+     expected 0 (reg_rst_n fell 0.33 reg_clk periods after reg_req, low 3.47 periods)
+
+On the new RTL the ``reg_reset`` run passes at seeds 1 to 3, and the register
+unit bench passes its 3,884 checks. The function sign-off of the top
+(``--only lock,design,bench,mutants,coverage``, 14 min) caught 29 of 30
+mutants of the whole draw and 17 of 20 control mutants, with the same
+survivors as before.
+
+The first mend: the synchronizer's output
+-----------------------------------------
+
+2221d84 joined the synchronizer's asynchronously cleared output to the
+port's synchronous reset. The top was laid out from it at 1.125 GHz, and
+a sign-off slack check of the route failed in the shift mode alone:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 992 s
+     fail setup/shift/SS: -0.16732 ns (at least 0), reg_rst_n to
+     u_reg_port.clear_pending$_DFFE_PP_/D; 86 of 29753 endpoints miss, by
+     8.852 ns in all
+
+In the functional mode the path from the pin runs through the synchronizer
+flop's clear arc, which the timer does not propagate, so neither the flow
+nor the sign-off timed it; only the shift mode's test bypass passes the pin
+straight into the same logic, where it took 633 ps against 500. Timed with
+clear arcs enabled, the functional path read 759 ps, and a repair round
+with clear arcs enabled left it at 597 ps. 4dbb355 ORs the pin itself into
+the port's reset instead. Behaviour at every edge is unchanged, and the
+paths are plain input paths that the flow repairs: the new route keeps
+147 ps on them at SS. The crossings check then finds reg_rst_n's paths into
+the port's 88 registers, which have an entry of their own (scheme other,
+with its reason), and passes 9 of 9.
+
+Run 40 is that first layout and its slack check (2221d84, development
+build).
+
+Run 41, release 1.0 (development build, commit e7a7cb7)
+-------------------------------------------------------
+
+The top was laid out again from the RTL at 1.125 GHz (10.8 min, synthesis
+to the ECO views, 8.7 GB) and at the grade (14.6 min, 8.8 GB), side by
+side. A sign-off slack check of the 1.125 GHz route (``--only slack``,
+16.4 min) gave +37.5 ps of setup and +10.9 ps of hold, from which the ECO's
+goals were set (e7a7cb7). Run 41 is then one ``make signoff
+SIGNOFF_RECORD=--record`` on that build, 20:12 to 22:29 (2 h 17 min,
+37.2 GB peak, no swap). The CI script ran on a clean clone of the same
+commit beside it for 19 min, at a lower priority, and passed 9 of 9.
+
+.. code-block:: text
+
+   SIGNOFF PASS mcl_slice: 28 passed
+   SIGNOFF PASS mcl_slice_eco: 29 passed
+   SIGNOFF OPEN mcl_top (not signed off): 28 passed; open: ir
+   SIGNOFF PASS mcl_top_eco: 30 passed
+   goals (top after the ECO): ir_drop_pct 1.7183 (at most 1.8),
+     setup_slack_ns 0.036681 (at least 0.0325), hold_slack_ns 0.010913
+     (at least 0.0089)
+   equiv-slice, scan-slice, scan-top, xcheck: 4 passed (beside)
+   flat-timing 12/0, flat-skew 10/0, design-targets 9/0, flat-ir 16/0,
+   signoff-cases 2/0
+   14 passed, 0 failed
+
+The open item of ``mcl_top`` is its listed VSS row before the ECO (2.15%,
+13.5 mV at the north end of ``u_slice3``, as before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 38
+     - Run 41
+   * - Top setup at SS, before / after the ECO
+     - +35.5 / +34.6 ps
+     - +37.5 / +36.7 ps
+   * - Top hold at FF, before / after the ECO
+     - +9.3 / +9.3 ps
+     - +10.9 / +10.9 ps
+   * - Top IR drop after the ECO, VDD / VSS
+     - 1.72% / 1.70%
+     - 1.72% / 1.70%
+   * - Virus power, top with slices (estimate)
+     - 90.81 mW
+     - 91.88 mW
+   * - Leakage of the top's own cells at SS
+     - 0.78 mW
+     - 0.88 mW
+   * - Cells at synthesis / placed, top
+     - 94,382 / 121,853
+     - 94,468 / 129,069
+   * - Cell area, top
+     - 16,735 um2
+     - 17,297 um2
+   * - Flat timing, setup SS / hold FF
+     - +37.4 / +9.1 ps
+     - +39.3 / +9.3 ps
+   * - Skew through the hierarchy, SS / FF
+     - 45.6 / 38.5 ps
+     - 40.2 / 34.7 ps
+   * - Flat IR at 1.25 times the virus power
+     - 2.43% (VDD at ``u_slice7``)
+     - 2.43% (VDD at ``u_slice4``)
+   * - Mean clock arrival at the top's port registers, ``clk`` SS / FF
+     - 650 / 368 ps
+     - 665 / 383 ps
+
+The top's placed cells rose by 7,216 and its cell area by 3.4% over run
+38, with 25,906 repair buffers and 9,498 repair inverters at the route
+stage. Only 88 registers gained the new reset path, so most of the rise is
+the placer's and repair's spread between two layouts of nearly the same
+netlist; it was not traced further. The slices' layouts and figures equal
+run 38's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Slice sign-off before the ECO, with the build-only own checks beside
+     - 6.6 min
+   * - Slice sign-off after the ECO
+     - 6.6 min
+   * - Top sign-off before the ECO (CI beside it for 7 min)
+     - 57.5 min
+   * - Top sign-off after the ECO
+     - 64.0 min
+   * - Own checks on the layouts after the ECO
+     - 1.3 min
