@@ -44,8 +44,11 @@ register port's command register and the synchronizer flops have none. Each rese
 domain, a reset that both asserts and releases on clock edges. That reset
 drives every register reset and every clock gate enable, so that an
 asynchronous ``rst_n`` edge can never capture half a table command. The
-asynchronously asserted reset gates only the handshake outputs
-``req_ready``, ``res_valid`` and ``reg_ack``. The core reset is stretched by
+register port's registers also read the ``reg_rst_n`` pin, because the
+synchronous reset comes one ``reg_clk`` edge after the fall, and the port
+must take no request at that edge. Their release still waits for the
+synchronous reset. The asynchronously asserted reset gates only the
+handshake outputs ``req_ready``, ``res_valid`` and ``reg_ack``. The core reset is stretched by
 a 15-stage thermometer that fills while it is asserted: counting edges of
 ``clk`` from the first after each edge of ``rst_n``, it ends at edge 4 after
 ``rst_n`` rises or edge 18 after it fell, whichever is later, and a new fall
