@@ -146,18 +146,21 @@ and a later grade call without ``--record`` compares with those rows.
 After release 1.2
 =================
 
-The commits after release 1.2 are not a release. They mend two reset faults
-of the register port (design review R-6 and R-7), leave the clock ports'
-driver out of the top's views, bound ``reg_rst_n`` to ``reg_ack`` to one
-``reg_clk`` period in place of a false path, and set the top ECO's goals
-from the closed route (runs/register-port.rst). Software sees one change:
-every core reset, the one at power-up included, aborts one register access,
-so the first ``CLEAR`` after power-up is repeated.
+The commits after release 1.2 are not a release. They mend three reset
+faults of the register port (design review R-6 to R-8), leave the clock
+ports' driver out of the top's views, bound ``reg_rst_n`` to ``reg_ack`` to
+one ``reg_clk`` period in place of a false path, which the specification's
+limits now allow, and set the top ECO's goals from the closed route
+(runs/register-port.rst and runs/port-reset-edge.rst). Software sees one
+change: every core reset, the one at power-up included, aborts one register
+access, so the first ``CLEAR`` after power-up is repeated. The port is in
+reset at every ``reg_clk`` edge 0.5 ns or more after ``reg_rst_n`` falls.
 
-The top was laid out again at both grades and run through sign-off in runs 38 and 39
-on commit 630e4bd. The slices pass as in release 1.2. The top after its ECO
-is open on one item at both grades: the set_max_delay of 4 ns on
-``reg_rst_n`` to ``reg_ack`` is over the specification's limit of one core
-period on every set_max_delay, which no bound on that pair can meet beside
-the 1.8 ns output budget. The item stands in ``signoff/pending``, so this
-state is not signed off at the top until the limit is settled.
+The top was laid out again at both grades in runs 41 and 42 on commit
+e7a7cb7, in the development build folder. Release 1.0's configurations are
+signed off in run 41 (SIGNOFF PASS for the slice before and after its ECO
+and for the top after its ECO). The 1.2 GHz grade is not signed off at this
+commit: its top misses the grade's setup goal of +20 ps (+15.6 ps before
+the ECO, +19.2 ps after it), and its slice's sign-off has to run again,
+since run 42 ran only the top's configurations. No release run on a clean
+clone has been made of this state.

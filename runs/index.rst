@@ -19,13 +19,13 @@ and 32 of release 1.1.1 in ``release-1.1.1.rst``, and runs 31 and 33 to
 37 of release 1.2, the grade's leakage recovery, in
 ``leakage-recovery.rst``, runs 38 and 39 of the register port's reset
 mend and the top's constraint changes in ``register-port.rst``, and runs 40
-and 41 of the register port's reset edge in ``port-reset-edge.rst``. ``signoff.csv`` is
+to 42 of the register port's reset edge in ``port-reset-edge.rst``. ``signoff.csv`` is
 written by the sign-off command's ``--record``: release 1.0's rows in run
 17, the grade's slice rows in run 22 (unchanged in run 24), the grade's
 top rows in run 24 (equal in run 25), the grade's power figures in
 run 29 (equal in run 30), the recovered grade's top setup and power
 in run 36, the figures of the top laid out again after the register
-port's mend in runs 38 and 39, and after its pin reset in run 41.
+port's mend in runs 38 and 39, and after its pin reset in run 41 (run 42's rows were not kept).
 
 .. list-table::
    :header-rows: 1
@@ -493,4 +493,14 @@ parasitics before detailed routing and keeps top M6 off the slices' pin edges.
      - 0
      - 0 judged
      - 129,069 placed (top), 10,659 (slice)
+     - 156,784 die (L)
+   * - 42 grade 1200 after the register port's pin reset and the corrected limit (e7a7cb7, development build)
+     - top
+     - top laid out again from the RTL with the recovery; sign-off before and after the ECO, own checks (the slice's runs are run 39's)
+     - +19.2 (top, after the ECO; +15.6 before it), below the grade's goal of +20
+     - 0
+     - +7.9
+     - 0
+     - 0 judged
+     - 120,447 placed (top), 7,427 SLVT; 10,744 (slice)
      - 156,784 die (L)

@@ -167,3 +167,71 @@ run 38's.
      - 64.0 min
    * - Own checks on the layouts after the ECO
      - 1.3 min
+
+Run 42, the 1.2 GHz grade (development build, commit e7a7cb7)
+--------------------------------------------------------------
+
+Run 42 is ``make GRADE=1200 signoff SIGNOFF_RECORD=--record
+SIGNOFF_RUNS="mcl_top mcl_top_eco"`` on the grade's build, 22:29 to 00:08
+(1 h 39 min), with nothing else on the machine. It left out the slice's two
+sign-off runs, since the slice's build had not changed since run 39; that
+was a mistake, because the slice's verdict covers the bench, which runs on
+the top's RTL:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mcl_top_1200 (not signed off): 26 passed; failed: levels, goals; open: ir
+     fail mcl_slice: build/1200/signoff/mcl_slice_1200/report.json says PASS,
+       but changed since: rtl/mcl_reg_port.sv, rtl/mcl_top.sv
+     fail setup_slack_ns: 0.015616 (at least 0.02)
+   SIGNOFF FAIL mcl_top_1200_eco (not signed off): 28 passed; failed: levels, goals
+     fail setup_slack_ns: 0.019234 (at least 0.02)
+   equiv-slice, scan-slice, scan-top, xcheck: 4 passed (beside)
+   flat-timing 12/0, flat-skew 10/0, design-targets 9/0, flat-ir 16/0,
+   signoff-cases 2/0
+   10 passed, 2 failed
+
+Every other check of both top configurations passed, the ECO's IR, hold and
+leakage goals among them (VDD 1.37%, VSS 1.43%, hold +7.9 ps, leakage
+1.57 mW). The worst setup paths run from the receive stage into the window
+slots (``u_receive.cross_index[127]`` to ``g_slot[19].u_slot.index[15]``,
++15.6 ps before the ECO). The leakage recovery stepped 29,455 cells to a
+slower twin and held the flow's worst setup at its floor of 30 ps (28.7 ps
+after the final extraction), so on these paths sign-off reads about 13 ps
+below the flow; run 39 read +25.9 ps after the same stage. Both setup rows
+stand in ``signoff/pending``. The next step is a recovery floor that
+allows for that gap on the receive-to-window paths, a new layout of the
+grade's top, and the grade's whole sign-off, the slice's runs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 39
+     - Run 42
+   * - Top setup at SS, before / after the ECO
+     - +25.9 / +27.9 ps
+     - +15.6 / +19.2 ps
+   * - Top hold at FF, after the ECO
+     - +8.0 ps
+     - +7.9 ps
+   * - Top IR drop after the ECO, VDD / VSS
+     - 1.37% / 1.44%
+     - 1.37% / 1.43%
+   * - Leakage of the top's own cells at SS
+     - 1.45 mW
+     - 1.57 mW
+   * - Placed cells of the top, SLVT among them
+     - 119,942, 6,678
+     - 120,447, 7,427
+   * - Flat timing, setup SS / hold FF
+     - +28.0 / +8.0 ps
+     - +19.6 / +6.5 ps
+   * - Flat IR at 1.25 times the virus power
+     - 2.10%
+     - 2.09% (VSS at ``u_slice1``)
+
+The rows that run 42's ``--record`` wrote into ``signoff.csv`` were not
+kept, since the grade is not signed off; the grade's rows stay run 39's.
+Not run for this state: the grade's slice sign-off, and a release run on a
+clean clone at either grade.

@@ -15,53 +15,55 @@ the crossbars, the merge logic and the register port in the corner.
 Releases 1.0 (1.125 GHz) and 1.2 (with the 1.2 GHz grade) were signed off
 by the sign-off command at both levels with the IR ECOs applied; their
 release runs and commits are in doc/release.rst. Since release 1.2 the
-register port reports every core reset on an access and keeps its
-clear-pending bit through its own reset (design review R-6 and R-7), the
-top's views leave out the clock ports' driver, `reg_rst_n` to `reg_ack` has
-a bound of one `reg_clk` period in place of a false path, and the top ECO's
-goals follow the closed route. The top was laid out again from the RTL at
-both grades and run through sign-off in runs 38 (1.125 GHz) and 39 (1.2 GHz) on
-commit 630e4bd (runs/register-port.rst). Both slices pass before and after
-their ECOs (SIGNOFF PASS). The top after its ECO passes every check but one
-limit item, which stays open (SIGNOFF OPEN): the specification's limit of
-one core period on every set_max_delay, which no bound on `reg_rst_n` to
-`reg_ack` can meet beside the register port's 1.8 ns output budget. It is
-listed in signoff/pending as a limit that misstates the requirements, so the
-top of this commit is not signed off. The figures below are from runs 38
-and 39 unless the last column names another run. SRAM figures rest on the
-SRAM's typical-only view and are estimates.
+register port reports every core reset on an access, keeps its
+clear-pending bit through its own reset, and is in reset from the first
+`reg_clk` edge 0.5 ns or more after `reg_rst_n` falls (design review R-6 to
+R-8). The top's views leave out the clock ports' driver, `reg_rst_n` to
+`reg_ack` has a bound of one `reg_clk` period, which the specification's
+limits now allow, and the top ECO's goals follow the closed route. The top
+was laid out again from the RTL at both grades in runs 41 (1.125 GHz) and
+42 (1.2 GHz) on commit e7a7cb7, in the development build folder
+(runs/port-reset-edge.rst). Release 1.0's configurations are signed off in
+run 41: SIGNOFF PASS for the slice before and after its ECO and for the
+top after its ECO. The 1.2 GHz grade is not signed off at this commit: its
+top reads +19.2 ps of setup after the ECO (+15.6 ps before it) against the
+grade's own goal of +20 ps, and run 42 ran only the top's sign-off runs, so
+the levels check found the grade's slice verdict (run 39) older than the
+top's RTL. These were not release runs on a clean clone. The figures below
+are from runs 41 and 42 unless an entry names another run. SRAM figures
+rest on the SRAM's typical-only view and are estimates.
 
 | Target | Specification | 1.125 GHz | 1.2 GHz grade | Run |
 |---|---|---|---|---|
-| Core clock, SS | 888 ps / 833 ps | slice +89.7 ps, top +34.6 ps (sign-off, after the ECO; +35.5 ps before it) | slice +96.5 ps, top +27.9 ps (sign-off, after the ECO; +25.9 ps before it) | runs 38 and 39 |
-| Hold, FF | met | slice +9.3 ps, top +9.3 ps (sign-off, after the ECO) | slice +8.3 ps, top +8.0 ps (sign-off, after the ECO) | runs 38 and 39 |
-| Latency, no conflicts or chains | at most 28 cycles | 22 cycles | 22 cycles | bench `smoke` in the sign-off, runs 38 and 39 |
-| Throughput, uniform keys, no chains | at least 850 per 1,000 cycles | 1,000 | 1,000 | bench `throughput` in the sign-off, runs 38 and 39 |
-| Chain step | 2 cycles | 2 cycles | 2 cycles | bench `chains` in the sign-off, runs 38 and 39 |
-| Virus accepts a lookup every cycle | every cycle after warm-up | every cycle of 3,000 | every cycle of 3,000 | bench `virus` in the sign-off, runs 38 and 39 |
-| Skew through the hierarchy | 100 ps | 45.6 ps (SS), 38.5 ps (FF) | 41.9 ps (SS), 32.1 ps (FF) | `make flat-skew`, runs 38 and 39 |
-| Top registers against the slices (plan) | 30 ps | 22.5 ps (SS), 23.3 ps (FF) | 20.2 ps (SS), 15.4 ps (FF) | `make flat-skew`, runs 38 and 39 |
-| Flat timing, setup SS / hold FF | met | +37.4 ps / +9.1 ps | +28.0 ps / +8.0 ps | `make flat-timing`, runs 38 and 39 |
-| Clock insertion of the top's registers, SS / FF | (none) | 650 / 368 ps | 516 / 336 ps | sign-off's mean arrival at the port registers, runs 38 and 39 |
-| Static IR drop at 1.25 x virus | 3% per rail | 2.43% (VDD at slice 7) | 2.10% (VSS at slice 1) | `make flat-ir`, runs 38 and 39 |
-| IR drop at 1.0 x, slice / top share | 0.5% / 1.9% | 0.23% / top VDD 1.72%, VSS 1.70% (2.15% before the ECO) | 0.24% / top VDD 1.37%, VSS 1.44% (2.31% before the ECO) | sign-off, runs 38 and 39 |
-| Virus power, top with slices (estimate) | (none) | 90.8 mW | 98.8 mW | sign-off, runs 38 and 39 |
-| Leakage of the top's own cells at SS | (none); the grade's configurations' goal is at most 1.8 mW | 0.78 mW | 1.45 mW | sign-off, runs 38 and 39 |
-| SRAM power in the virus run | at least 2.5 mW / 2.67 mW (estimate) | 3.16 to 3.17 mW | 3.36 to 3.37 mW (at least 2.67 mW) | `make design-targets`, runs 38 and 39 |
-| Slice utilization | 53% | 53.0% | 52.9% | `make design-targets`, runs 38 and 39 |
-| Channels between slices | at most 12 um | 11.88 um (west), 11.83 um (south) | the same | `make design-targets`, runs 38 and 39 |
-| SLVT share, slice / top / design | at most 25% of cells | 0% | 0.2% / 5.6% / 3.3% | `make design-targets`, runs 38 and 39 |
-| Cells at synthesis, slice / top | at most 24,000 / 190,000 | 8,884 / 94,382 | 8,900 / 96,373 | sign-off, runs 38 and 39 |
-| Die area at RTL freeze, slice / top | at most 7,925 / 310,220 um2 | 7,924 / 310,219 um2 (L 156,784 um2) | the same | runs 38 and 39 |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 supply | as specified | as specified | runs 38 and 39 |
-| Mutants caught, top / slice | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | the same bench and RTL | sign-off, run 38; CI on 630e4bd |
+| Core clock, SS | 888 ps / 833 ps | slice +89.7 ps, top +36.7 ps (sign-off, after the ECO; +37.5 ps before it) | slice +96.5 ps (run 39), top +19.2 ps (sign-off, after the ECO; +15.6 ps before it), below the grade's goal of +20 ps | runs 41 and 42 |
+| Hold, FF | met | slice +9.3 ps, top +10.9 ps (sign-off, after the ECO) | slice +8.3 ps (run 39), top +7.9 ps (sign-off, after the ECO) | runs 41 and 42 |
+| Latency, no conflicts or chains | at most 28 cycles | 22 cycles | 22 cycles | bench `smoke` in the sign-off, runs 41 and 42 |
+| Throughput, uniform keys, no chains | at least 850 per 1,000 cycles | 1,000 | 1,000 | bench `throughput` in the sign-off, runs 41 and 42 |
+| Chain step | 2 cycles | 2 cycles | 2 cycles | bench `chains` in the sign-off, runs 41 and 42 |
+| Virus accepts a lookup every cycle | every cycle after warm-up | every cycle of 3,000 | every cycle of 3,000 | bench `virus` in the sign-off, runs 41 and 42 |
+| Skew through the hierarchy | 100 ps | 40.2 ps (SS), 34.7 ps (FF) | 44.8 ps (SS), 40.4 ps (FF) | `make flat-skew`, runs 41 and 42 |
+| Top registers against the slices (plan) | 30 ps | 20.6 ps (SS), 21.2 ps (FF) | 22.8 ps (SS), 24.9 ps (FF) | `make flat-skew`, runs 41 and 42 |
+| Flat timing, setup SS / hold FF | met | +39.3 ps / +9.3 ps | +19.6 ps / +6.5 ps | `make flat-timing`, runs 41 and 42 |
+| Clock insertion of the top's registers, SS / FF | (none) | 665 / 383 ps | 509 / 335 ps | sign-off's mean arrival at the port registers, runs 41 and 42 |
+| Static IR drop at 1.25 x virus | 3% per rail | 2.43% (VDD at slice 4) | 2.09% (VSS at slice 1) | `make flat-ir`, runs 41 and 42 |
+| IR drop at 1.0 x, slice / top share | 0.5% / 1.9% | 0.23% / top VDD 1.72%, VSS 1.70% (2.15% before the ECO) | 0.24% (run 39) / top VDD 1.37%, VSS 1.43% (2.30% before the ECO) | sign-off, runs 41 and 42 |
+| Virus power, top with slices (estimate) | (none) | 91.9 mW | 99.1 mW | sign-off, runs 41 and 42 |
+| Leakage of the top's own cells at SS | (none); the grade's configurations' goal is at most 1.8 mW | 0.88 mW | 1.57 mW | sign-off, runs 41 and 42 |
+| SRAM power in the virus run | at least 2.5 mW / 2.67 mW (estimate) | 3.16 to 3.17 mW | 3.36 to 3.37 mW (at least 2.67 mW) | `make design-targets`, runs 41 and 42 |
+| Slice utilization | 53% | 53.0% | 52.9% | `make design-targets`, runs 41 and 42 |
+| Channels between slices | at most 12 um | 11.88 um (west), 11.83 um (south) | the same | `make design-targets`, runs 41 and 42 |
+| SLVT share, slice / top / design | at most 25% of cells | 0.0% / 0.0% / 0.0% | 0.2% / 6.2% / 3.7% | `make design-targets`, runs 41 and 42 |
+| Cells at synthesis, slice / top | at most 24,000 / 190,000 | 8,884 / 94,468 | 8,900 (run 39) / 96,248 | sign-off, runs 41 and 42 |
+| Die area at RTL freeze, slice / top | at most 7,925 / 310,220 um2 | 7,924 / 310,219 um2 (L 156,784 um2) | the same | runs 41 and 42 |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 supply | as specified | as specified | runs 41 and 42 |
+| Mutants caught, top / slice | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | the same bench and RTL | sign-off, run 41 |
 
 ## Closed and open
 
 Closed at both grades: the specification (doc/interface.rst) and plan
 (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both
 levels (the slice frozen at 35bf64e, the top's register port mended at
-9ce7059), the self-checking bench with its reference model, mutants and
+4dbb355), the self-checking bench with its reference model, mutants and
 coverage at both levels, both levels routed to GDS, the IR ECO of each level
 with its own sign-off configuration and [frozen] table, the hand-off views,
 the integration notes (doc/integration.rst), and the own checks: scan shift
@@ -69,15 +71,18 @@ through every chain, a four-state smoke run, the slice's netlist against its
 RTL, flat timing and skew across the hierarchy, the design targets and the
 flat IR drop.
 
-Runs 38 and 39 (runs/register-port.rst) are one `make signoff
-SIGNOFF_RECORD=--record` at each grade on the build of commit 630e4bd, in
-the development build folder: SIGNOFF PASS for the slice before and after
-its ECO at both grades, SIGNOFF OPEN for the top after its ECO on the
-set_max_delay limit item alone (goals met: IR, setup and hold within the
-ECO's allowance, and the grade's leakage), the top before its ECO open on
-that item and its listed VSS row, and 14 of 14 steps passed at each grade,
-the own checks included. These were not release runs on a clean clone. The
-IR ECOs and the grade's recovery find their objects by query and ran on the
+Run 41 (runs/port-reset-edge.rst) is one `make signoff
+SIGNOFF_RECORD=--record` on the build of commit e7a7cb7, in the
+development build folder: SIGNOFF PASS for the slice before and after its
+ECO and for the top after its ECO (goals met: IR, and setup and hold within
+the ECO's allowance), the top before its ECO open on its listed VSS row
+alone, and 14 of 14 steps passed, the own checks included. Run 42 is the
+same at the 1.2 GHz grade with the top's two sign-off runs and the own
+checks alone (`SIGNOFF_RUNS="mcl_top mcl_top_eco"`): SIGNOFF FAIL for the top
+before and after its ECO, each on the setup goal and on the levels check's
+stale slice verdict alone (the VSS row before the ECO is listed), and 10
+of 12 steps passed, every own check included. The IR
+ECOs and the grade's recovery find their objects by query and ran on the
 new layouts unchanged, so no earlier ECO script or patch stands outside the
 build.
 
@@ -86,16 +91,17 @@ were signed off at their release commits, as doc/release.rst describes.
 
 Open:
 
-- The top's set_max_delay of one `reg_clk` period on `reg_rst_n` to
-  `reg_ack` is over the specification's limit of one core period on every
-  set_max_delay (`limits/func` and `limits/shift` of the sdc check, at both
-  grades). The timer subtracts the 1.8 ns output budget from such a bound,
-  so no bound within the limit can hold on this pair, and the sign-off
-  refuses the pair without a set_max_delay (runs/register-port.rst). The
-  item stands in signoff/pending as a limit that misstates the requirements,
-  and the top is not signed off until the limit is settled.
+- The 1.2 GHz grade's top misses its own setup goal of +20 ps: +15.6 ps
+  before the ECO and +19.2 ps after it (run 42), on the receive stage's
+  writes into the window slots (`u_receive.cross_index` to
+  `g_slot[*].index`). The leakage recovery judges slack with the flow's
+  timing and kept the whole top at 30 ps or more by that measure (28.7 ps
+  after the final extraction), where sign-off reads 15.6 ps. Both rows stand in signoff/pending. The grade's slice
+  sign-off has to run again at this commit, since its verdict (run 39)
+  predates the top's RTL; run 42's levels check failed on that alone.
+- No release run on a clean clone has been made of this state.
 - The top before the ECO reads 2.15% on VSS against its 1.9% share, and the
-  grade's 2.31% (runs 38 and 39). Both stay in signoff/pending, since the
+  grade's 2.30% (runs 41 and 42). Both stay in signoff/pending, since the
   base configurations judge the layouts before the ECO; the ECO
   configurations meet the share.
 - The recovery judges slack with the flow's own timing. Its 40 ps floor
@@ -104,6 +110,16 @@ Open:
   stage does not read sign-off's timing itself, so a change of the layout
   or of the slice's views can need the floor again; the grade's sign-off
   goal of +20 ps setup catches a miss.
+- The timer does not follow a path through a flip-flop's asynchronous
+  clear. In the functional mode the bounds from `rst_n` to `req_ready` and
+  `res_valid` and from `reg_rst_n` to `reg_ack` are therefore timed on the
+  reset pin's direct input to the synchronizer's output gate, not through
+  the synchronizer flop's clear. A timing run with clear arcs enabled on
+  the first layout of runs/port-reset-edge.rst read that arc at 111 ps at
+  SS and left `req_ready` and `res_valid` 259 ps and 221 ps of slack;
+  `reg_ack`, whose bound leaves 2.2 ns inside the block, was not read. The
+  register port's registers read `reg_rst_n` directly, so their 0.5 ns
+  bound is timed in full.
 - 1 top and 1 slice mutant of the whole draw survive, and 3 top and 2 slice
   control mutants, each with its reason in doc/verification.rst.
 
