@@ -96,7 +96,7 @@ Open:
   writes into the window slots (`u_receive.cross_index` to
   `g_slot[*].index`). The leakage recovery judges slack with the flow's
   timing and kept the whole top at 30 ps or more by that measure (28.7 ps
-  after the final extraction), where sign-off reads 15.6 ps. Both rows stand in signoff/pending. The grade's slice
+  after the final extraction of run 42's layout), where sign-off reads 15.6 ps. Both rows stand in signoff/pending. The grade's slice
   sign-off has to run again at this commit, since its verdict (run 39)
   predates the top's RTL; run 42's levels check failed on that alone.
 - No release run on a clean clone has been made of this state.
@@ -115,7 +115,7 @@ Open:
   `res_valid` and from `reg_rst_n` to `reg_ack` are therefore timed on the
   reset pin's direct input to the synchronizer's output gate, not through
   the synchronizer flop's clear. A timing run with clear arcs enabled on
-  the first layout of runs/port-reset-edge.rst read that arc at 111 ps at
+  run 40's layout (runs/port-reset-edge.rst) read that arc at 111 ps at
   SS and left `req_ready` and `res_valid` 259 ps and 221 ps of slack;
   `reg_ack`, whose bound leaves 2.2 ns inside the block, was not read. The
   register port's registers read `reg_rst_n` directly, so their 0.5 ns
