@@ -8,6 +8,11 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR ?= laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 
+# EXTRACTION
+# The sign-off extractor, for the steps that must time what sign-off reads
+EXTRACT ?= openroad
+EXTRACT_RUN = $(EXTRACT) -no_init -no_splash -exit -threads $(THREADS)
+
 # SIMULATION
 SIM ?= poppy
 SIM_RUN = $(SIM) sim --threads 4
