@@ -80,26 +80,6 @@ proc pin_slew {pin} {
   return $slew
 }
 
-# A path that begins or ends at a slice's pin keeps the slices' floor
-# (slice_path_floor), any other the floor given.
-proc slice_path {end} {
-  set pins [[$end path] pins]
-  foreach pin [list [lindex $pins 0] [lindex $pins end]] {
-    if {[$pin is_top_level_port]} continue
-    if {[get_property [$pin instance] ref_name] eq $::slice_master} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc path_floor {end floor} {
-  if {[slice_path $end]} {
-    return [expr {max($floor, $::slice_path_floor)}]
-  }
-  return $floor
-}
-
 # The cells of one batch that lie on a setup path below its floor, or on a
 # hold path below the hold floor. A failing path without a cell of the
 # batch returns the batch's cells that load or drive one of its nets (a
@@ -108,12 +88,7 @@ proc path_floor {end floor} {
 proc failing_cells {batch floor hold_floor} {
   set failing [dict create]
   set ends {}
-  foreach end [find_timing_paths -path_delay max -slack_max [expr {max($floor, $::slice_path_floor)}] \
-                 -group_path_count 100000 -endpoint_path_count 1] {
-    if {[$end slack] * 1e12 < [path_floor $end $floor]} {
-      lappend ends $end
-    }
-  }
+  set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
   lappend ends {*}[find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100000 -endpoint_path_count 1]
   foreach end $ends {
     set hit 0

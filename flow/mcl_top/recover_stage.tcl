@@ -10,18 +10,15 @@ file mkdir $build/recover
 set swap_file $build/recover/swaps.tsv
 
 # SETTINGS
-# The floor is the flow's setup slack at SS that every path keeps. Sign-off
-# read the grade's routed top 9 ps better than the flow (+77.2 against
-# +68.4 ps), and the target after recovery is +20 ps, so the floor leaves
-# 10 ps beside both. Paths that begin or end at a slice's pin keep 40 ps:
-# on the recovered top, sign-off read a crossbar repeater chain into a
-# slice 7 ps slower than the flow (+20.9 against +27.9 ps after the ECO at
-# a flow floor of 30 ps, run 34), where the unrecovered top had read 9 ps
-# faster. Hold keeps the repair's 5 ps. A cell steps only with
-# 3 ps above the floor, and not where its output slew at SS is within 30%
-# of the library's 320 ps limit, since an RVT twin drives up to 30% slower.
+# The floor is the setup slack at SS that every path keeps, on the sign-off
+# extractor's parasitics of the routed top. The router's own extraction
+# read the recovered top's receive-to-window paths 14 ps faster than
+# sign-off, so a floor on it left paths below the goal. The floor leaves
+# 10 ps above the grade's goal of +20 ps for the IR ECO. Hold keeps the
+# repair's 5 ps. A cell steps only with 3 ps above the floor, and not where
+# its output slew at SS is within 30% of the library's 320 ps limit, since
+# an RVT twin drives up to 30% slower.
 set setup_floor 30.0
-set slice_floor 40.0
 set hold_floor 5.0
 set step_guard 3.0
 set slew_ceiling 230.0
@@ -34,18 +31,16 @@ proc timing_line {} {
 
 if {$::env(RECOVER_STEP) eq "select"} {
   # SELECTION
-  # On extracted wires. Extraction drops the router's patches, so this
-  # session only writes the list of swaps, and the apply step makes them on
-  # the routed database.
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  # This session only writes the list of swaps, and the apply step makes
+  # them on the routed database.
+  read_spef $build/recover/route.spef
   set start_line [timing_line]
   puts "Before recovery: $start_line"
   flavour_table "Before recovery"
 
-  # A floor above the routed slack would undo nothing, so each floor is at
+  # A floor above the routed slack would undo nothing, so the floor is at
   # most what the route left.
   set floor [expr {min($setup_floor, [worst_slack -max -corner ss])}]
-  set ::slice_path_floor [expr {min($slice_floor, [worst_slack -max -corner ss])}]
   set hold [expr {min($hold_floor, [worst_slack -min -corner ff])}]
   set candidates [recovery_candidates]
   set original [dict create]
@@ -136,7 +131,7 @@ if {$::env(RECOVER_STEP) eq "select"} {
   save_stage recover
 
   # REPORTS
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  read_spef $build/recover/route.spef
   source $flow_dir/checks.tcl
   check_supplies recover
   stage_report recover skew {skew_report}

@@ -69,8 +69,9 @@ mcl_top_views_inputs = $(BUILD)/mcl_top/final/mcl_top.odb $(SDC_FILES) $(mcl_top
 # LEAKAGE RECOVERY
 # The grade's data path cells step from SLVT to LVT and from LVT to RVT on
 # the routed database where their paths keep a setup floor, ahead of the
-# final stage. The selection runs on extracted wires and writes a list,
-# which a second session applies to the routed database.
+# final stage. The selection times the routed top on the sign-off
+# extractor's parasitics and writes a list, which a second session applies
+# to the routed database.
 ifeq ($(GRADE),1200)
 FINAL_FROM := recover
 else
@@ -78,13 +79,15 @@ FINAL_FROM := route
 endif
 export FINAL_FROM
 mcl_top_recover_inputs = $(BUILD)/mcl_top/route/mcl_top.odb $(SDC_FILES) $(mcl_top_BASE) $(mcl_top_VIEWS) \
-  flow/mcl_top/recover_stage.tcl flow/mcl_top/recover.tcl flow/mcl_top/skew.tcl
+  flow/mcl_top/recover_stage.tcl flow/mcl_top/recover.tcl flow/mcl_top/skew.tcl flow/extract.tcl
 
 $(BUILD)/mcl_top/recover/inputs.sha: $(BUILD)/%/recover/inputs.sha: $(BUILD)/%/route/done FORCE
 	$(call sums,$@,$(mcl_top_recover_inputs))
 $(BUILD)/mcl_top/recover/done: $(BUILD)/%/recover/done: $(BUILD)/%/recover/inputs.sha
 	@echo "leakage recovery of $*"
 	@rm -f $(@D)/checks.rpt
+	@BLOCK=$* BUILD_DIR=$(BUILD)/$* SLICE_VIEWS=$(SLICE_VIEWS) EXTRACT_FROM=route EXTRACT_SPEF=$(@D)/route.spef \
+	  $(EXTRACT_RUN) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -30 $(@D)/extract.log; exit 1; }
 	@for step in select apply; do \
 	  RECOVER_STEP=$$step BLOCK=$* BUILD_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth/$*.v SDC=constraints/$*.func.sdc \
 	    SLICE_VIEWS=$(SLICE_VIEWS) $(PNR_RUN) flow/$*/recover_stage.tcl > $(@D)/$$step.log 2>&1 \
