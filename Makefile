@@ -231,13 +231,17 @@ mcl_slice-eco: $(BUILD)/mcl_slice/eco_views/done
 # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC
 # (with the files that it sources) of both levels, from the ECO databases,
 # gathered in build/handoff. The platform has one set of extraction rules,
-# so one SPEF serves every corner.
+# so one SPEF serves every corner. The SPEF is the sign-off extractor's,
+# written from the ECO's DEF, so that the views time as sign-off does.
 HANDOFF := $(BUILD)/handoff
 views: mcl_slice-eco mcl_top-eco
 	@mkdir -p $(HANDOFF)
 	@for block in $(BLOCKS); do \
 	  views=$(BUILD)/$$block/eco_views; eco=$(BUILD)/$$block/eco; \
-	  cp $$eco/$$block.gds $$eco/$$block.v $$eco/$$block.spef $$views/$$block.lef $(HANDOFF)/ || exit 1; \
+	  cp $$eco/$$block.gds $$eco/$$block.v $$views/$$block.lef $(HANDOFF)/ || exit 1; \
+	  BLOCK=$$block BUILD_DIR=$(BUILD)/$$block SLICE_VIEWS=$(SLICE_VIEWS) EXTRACT_FROM=eco \
+	    EXTRACT_SPEF=$(HANDOFF)/$$block.spef $(EXTRACT_RUN) flow/extract.tcl > $$views/extract.log 2>&1 \
+	    || { tail -20 $$views/extract.log; exit 1; }; \
 	  for corner in SS TT FF; do cp $$views/$${block}_$$corner.lib $(HANDOFF)/ || exit 1; done; \
 	  cp constraints/$$block.*.sdc constraints/mcl_grade.sdc constraints/mcl_derates.sdc $(HANDOFF)/ || exit 1; \
 	done
