@@ -341,10 +341,13 @@ covers it.
      - the recovery stage's reports (runs 31 and 35); the grade's sign-off
        power check and leakage goal
    * - G-9
-     - The recovery judges slack with the flow's own timing, which reads
-       the crossbar's paths into the slices 13 ps better than sign-off
-       does; a single 30 ps floor left +20.9 ps at sign-off after the
-       ECO, 0.9 ps above the target.
+     - The recovery judges slack with the router's own extraction, which
+       reads the crossbar's paths into the slices 13 ps better than
+       sign-off does (run 35), and after the register port's change the
+       receive stage's paths into the window 14 ps better (run 42, +15.6 ps
+       at sign-off against a floor of 30 ps).
      - medium
-     - Paths that begin or end at a slice's pin keep a 40 ps floor.
-     - sign-off setup of the recovered grade, +25.0 ps (run 35)
+     - The recovery times the routed top on the sign-off extractor's
+       parasitics, with one 30 ps floor.
+     - sign-off setup of the recovered grade, +29.8 ps before the ECO and
+       +30.1 ps after it (runs 43 and 44)

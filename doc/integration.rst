@@ -213,7 +213,8 @@ ECO into ``build/handoff``:
      -
    * - SPEF
      - ``mcl_top.spef``, ``mcl_slice.spef``
-     - one set of extraction rules, so one SPEF serves every corner
+     - the sign-off extractor's, from one set of extraction rules, so one
+       SPEF serves every corner
    * - SDC, by mode
      - ``mcl_top.func.sdc``, ``mcl_top.shift.sdc`` and the files they
        source, the same for the slice
@@ -237,25 +238,26 @@ port budgets and modes of release 1.0. What changes for chip integration:
   SDC.
 * The bound on the asynchronous inputs and the crossings between ``clk``
   and ``reg_clk`` is one core period, 833 ps.
-* The clock insertion from ``clk`` to the top's registers is about 516 ps at
-  SS and 336 ps at FF (run 39, the sign-off's mean arrival at the port
-  registers), against 650 and 368 ps in release 1.0, since the grade's trunks, delay line and register trees use SLVT
-  buffers. The views carry it as before.
+* The clock insertion from ``clk`` to the top's registers is about 509 ps at
+  SS and 335 ps at FF (run 44, the sign-off's mean arrival at the port
+  registers), against 665 and 383 ps in release 1.0 (run 41), since the
+  grade's trunks, delay line and register trees use SLVT buffers. The
+  views carry it as before.
 * The virus power rises with the clock; the slice's virus power is
   11.14 mW at 833 ps (10.37 mW in release 1.0) and the top's own cells
-  take 9.72 mW (7.85 mW in release 1.0), so the block's virus power is
-  98.8 mW against 90.8 mW (the sign-off's power check at SS, runs 39 and
-  38, an estimate from the SRAM's typical view). After the grade's ECO the
-  block's own drop is 1.37% (VDD) and 1.44% (VSS), and the flat drop at
-  1.25 times the virus power 2.10% (run 39).
-* Leakage at SS: 0.41 mW a slice and 1.45 mW in the top's own cells
-  (run 39), against 0.78 mW in release 1.0's top (run 38). Since release 1.2 a
+  take 9.91 mW (8.92 mW in release 1.0), so the block's virus power is
+  99.0 mW against 91.9 mW (the sign-off's power check at SS, runs 44 and
+  41, an estimate from the SRAM's typical view). After the grade's ECO the
+  block's own drop is 1.37% (VDD) and 1.43% (VSS), and the flat drop at
+  1.25 times the virus power 2.09% (run 44).
+* Leakage at SS: 0.41 mW a slice and 1.47 mW in the top's own cells
+  (run 44), against 0.88 mW in release 1.0's top (run 41). Since release 1.2 a
   recovery stage steps the top's data path cells back from SLVT where the
   routed paths keep their margin; 1.1.1's grade leaked 2.72 mW there
   (run 30).
 * SLVT cells stand in the data paths of the corner and in the top's clock
-  network (6,678 of the top's 119,942 cells and 26 of the slice's 10,744;
-  3.3% of the design, run 39).
+  network (6,637 of the top's 120,447 cells and 26 of the slice's 10,744;
+  3.3% of the design, run 43).
 
 Known limits
 ------------

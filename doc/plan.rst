@@ -622,7 +622,7 @@ slack that the routed paths do not need:
   registers keep their flavour, since the insertion and the tracking of
   the slices' clock pins at SS and FF rest on them (Clock insertion).
 * Each round steps the 1,000 least critical candidates, ranked by their
-  output pin's setup slack at SS on extracted wires, to the twin of the
+  output pin's setup slack at SS, to the twin of the
   next higher threshold voltage (SLVT to LVT, LVT to RVT). A cell steps
   only with 3 ps above its floor, and not where its output slew at SS is
   above 230 ps, within 30% of the library's 320 ps limit, since a slower
@@ -632,15 +632,15 @@ slack that the routed paths do not need:
   such a path has no cell of the round on it, the round's cells that
   drive or load one of its nets step back (a twin's input capacitance
   differs).
-* The floor is +30 ps of flow setup at SS, and +40 ps on a path that
-  begins or ends at a slice's pin. Sign-off read the unrecovered top 9 ps
-  better than the flow, but the recovered top's paths into the slices
-  13 ps worse (runs/leakage-recovery.rst, runs 34 and 35); the floors leave
-  the +20 ps target with 5 ps to spare on those paths and 9 ps on the
-  others.
-* Twins share footprint and pins, so the routed wires stay: the selection
-  writes a list on extracted wires, and a second session applies it to the
-  routed database and places the fillers again.
+* The floor is +30 ps of setup at SS, timed on the parasitics of the
+  sign-off extractor, which the stage writes from the routed top's DEF.
+  The router's own extraction differs from it by up to 20% a net either
+  way, and read the recovered top's receive-to-window paths 14 ps faster
+  (run 42), so a floor on it left +15.6 ps at sign-off. The floor leaves
+  the grade's +20 ps goal 10 ps for the IR ECO.
+* Twins share footprint and pins, so the routed wires and their
+  parasitics stay: the selection writes a list, and a second session
+  applies it to the routed database and places the fillers again.
 * Downsizing was tried after the flavour steps (run 33): 7,989 cells for
   0.3% of the leakage, with some 8,000 nets to route again, since ASAP7's
   smaller sizes other than the inverters' move their pins. It was not
@@ -649,12 +649,12 @@ slack that the routed paths do not need:
 The recovery stands before the IR ECO. The ECO is metal-only and freezes
 cells and placement (its [frozen] table), so it must see the cells that
 the layout keeps, and the virus power that it is solved for is that of
-the recovered cells. Run 35 stepped 30,134 cells and kept 11,176 where a
-path fell below a floor: SLVT 18,897 to 7,053 cells (15.5% to 5.8%; 1,685
-of them in the clock network), and the flow's leakage of the top's own
-cells at SS from 1.979 to 1.048 mW (the table by class stands in
-runs/leakage-recovery.rst). The receive stage keeps its 256 SLVT cells,
-whose paths lie within 3 ps of the floor.
+the recovered cells. Run 43 stepped 31,468 cells and kept 8,976 where a
+path fell below the floor: SLVT 18,242 to 6,637 cells (15.1% to 5.5%;
+2,350 of them in the clock network), and the stage's leakage of the top's
+own cells at SS from 2.00 to 1.08 mW (the table by class stands in
+runs/port-reset-edge.rst). The receive stage keeps 280 of its 281 SLVT
+cells.
 
 In the grade's release run of release 1.2 (run 36) the recovered top signs
 off at +25.0 ps of setup at SS after the ECO (+23.6 ps before it) and
@@ -663,4 +663,7 @@ off at +25.0 ps of setup at SS after the ECO (+23.6 ps before it) and
 the flat IR drop are those of release 1.1.1, since the clock network and
 the grid are unchanged and the virus power falls by only 1.4 mW (98.3 mW
 with the slices): VDD 1.83% and VSS 2.29% before the ECO, 1.36% and
-1.42% after it.
+1.42% after it. After the register port's change, with the floor on the
+sign-off extractor's parasitics, the top signs off at +30.1 ps after the
+ECO (+29.8 ps before it) and +7.9 ps of hold, and its own cells leak
+1.47 mW (runs 43 and 44).

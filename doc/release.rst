@@ -156,11 +156,12 @@ change: every core reset, the one at power-up included, aborts one register
 access, so the first ``CLEAR`` after power-up is repeated. The port is in
 reset at every ``reg_clk`` edge 0.5 ns or more after ``reg_rst_n`` falls.
 
-The top was laid out again at both grades in runs 41 and 42 on commit
-e7a7cb7, in the development build folder. Release 1.0's configurations are
-signed off in run 41 (SIGNOFF PASS for the slice before and after its ECO
-and for the top after its ECO). The 1.2 GHz grade is not signed off at this
-commit: its top misses the grade's setup goal of +20 ps (+15.6 ps before
-the ECO, +19.2 ps after it), and its slice's sign-off has to run again,
-since run 42 ran only the top's configurations. No release run on a clean
-clone has been made of this state.
+The grade's leakage recovery now times the routed top on the sign-off
+extractor's parasitics, and the hand-off SPEF of each level comes from that
+extractor (runs/port-reset-edge.rst). The top was laid out again at both
+grades, release 1.0 in run 41 on commit e7a7cb7 and the grade in run 43 on
+commit 4d4824f, in the development build folder. Release 1.0's
+configurations are signed off in run 41, the grade's in runs 43 (the
+slice) and 44 (the top, commit 6f03d49): SIGNOFF PASS for the slice before
+and after its ECO and for the top after its ECO, at both grades. No
+release run on a clean clone has been made of this state.

@@ -19,13 +19,15 @@ and 32 of release 1.1.1 in ``release-1.1.1.rst``, and runs 31 and 33 to
 37 of release 1.2, the grade's leakage recovery, in
 ``leakage-recovery.rst``, runs 38 and 39 of the register port's reset
 mend and the top's constraint changes in ``register-port.rst``, and runs 40
-to 42 of the register port's reset edge in ``port-reset-edge.rst``. ``signoff.csv`` is
+to 44 of the register port's reset edge and the grade's recovery on the
+sign-off extractor's parasitics in ``port-reset-edge.rst``. ``signoff.csv`` is
 written by the sign-off command's ``--record``: release 1.0's rows in run
 17, the grade's slice rows in run 22 (unchanged in run 24), the grade's
 top rows in run 24 (equal in run 25), the grade's power figures in
 run 29 (equal in run 30), the recovered grade's top setup and power
 in run 36, the figures of the top laid out again after the register
-port's mend in runs 38 and 39, and after its pin reset in run 41 (run 42's rows were not kept).
+port's mend in runs 38 and 39, and after its pin reset in run 41 and at the grade in runs 43 (the
+slice) and 44 (the top; run 42's rows were not kept).
 
 .. list-table::
    :header-rows: 1
@@ -503,4 +505,24 @@ parasitics before detailed routing and keeps top M6 off the slices' pin edges.
      - 0
      - 0 judged
      - 120,447 placed (top), 7,427 SLVT; 10,744 (slice)
+     - 156,784 die (L)
+   * - 43 grade 1200, recovery on the sign-off extractor's parasitics (4d4824f, development build)
+     - both
+     - top's recovery, final and ECO stages again from run 42's route; sign-off of both levels before and after the ECO, own checks
+     - +30.1 (top, after the ECO; +29.8 before it); the tops failed only on the two setup rows left in ``signoff/pending``
+     - 0
+     - +7.9
+     - 0
+     - 0 judged
+     - 120,447 placed (top), 6,637 SLVT; 10,744 (slice)
+     - 156,784 die (L)
+   * - 44 grade 1200, the top's sign-off again once the setup rows were gone (6f03d49, development build)
+     - top
+     - sign-off of the top before and after the ECO on run 43's layout, own checks
+     - +30.1 (top, after the ECO; +29.8 before it)
+     - 0
+     - +7.9
+     - 0
+     - 0 judged
+     - 120,447 placed (top), 6,637 SLVT
      - 156,784 die (L)

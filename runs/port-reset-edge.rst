@@ -235,3 +235,159 @@ The rows that run 42's ``--record`` wrote into ``signoff.csv`` were not
 kept, since the grade is not signed off; the grade's rows stay run 39's.
 Not run for this state: the grade's slice sign-off, and a release run on a
 clean clone at either grade.
+
+Runs 43 and 44, the grade on the sign-off extractor's parasitics
+----------------------------------------------------------------
+
+Run 42's worst path, ``u_receive.cross_index[127]`` to
+``g_slot[19].u_slot.index[15]``, was timed again on its final layout in
+the router's timer, once with the router's own extraction and once with
+the SPEF of sign-off's extractor. The timer and constraints were the same,
+so the whole gap comes from the parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics of run 42's final layout
+     - Worst setup at SS
+     - Launch clock
+     - Data path from the clock pin
+     - Capture clock
+   * - Router's extraction (the flow's stages)
+     - +30.0 ps
+     - 527.1 ps
+     - 719.3 ps
+     - 1296.1 ps
+   * - Router's extraction, through a SPEF
+     - +30.0 ps
+     -
+     -
+     -
+   * - Sign-off's extractor (its SPEF)
+     - +16.0 ps
+     - 537.8 ps
+     - 732.1 ps
+     - 1303.2 ps
+   * - Sign-off itself
+     - +15.6 ps
+     -
+     -
+     -
+
+Net by net the two extractions differ by up to 20% either way. On this
+path sign-off's SPEF makes the launch clock 10.7 ps later, the data path
+12.8 ps slower and the capture clock 7.0 ps later, while on the window's
+class paths the router's extraction gives the nets 10%
+to 18% more capacitance than sign-off's. A floor kept on the router's
+extraction therefore does not hold at sign-off.
+
+The fix (4d4824f) has the recovery stage write a SPEF of the routed top
+with OpenROAD's extractor, from the route stage's DEF and with the
+platform's via resistances, and time both its selection and its reports on
+it. The slice-path floor of 40 ps, which stood in for the same gap (run
+35), goes; every path keeps 30 ps. The hand-off views take the same
+extractor's SPEF of each level's ECO layout (e83b2f7), since the router's
+SPEF of the recovered top reads -15.3 ps where sign-off reads +30.1 ps. The
+hand-off netlist with the new SPEF times the grade's top at +30.1 ps, and
+release 1.0's top within 0.2 ps of sign-off on its worst register path.
+
+The new layout took 7.5 min (``make GRADE=1200 views``; the route is
+run 42's). The recovery stepped 31,468 cells and kept 8,976 where a path
+fell below the floor (run 42: 29,455 and 11,228), the top's SLVT cells
+fell from 18,242 to 6,637, and the stage's leakage of the top's own cells
+at SS from 2.00 to 1.08 mW. The final stage's own report, on the router's
+extraction, now reads -15.4 ps; sign-off's slack check read +29.8 ps before
+the ECO and +30.1 ps after it, and hold +7.9 ps.
+
+The recovery stage's table of the top's own cells at SS, by class, after
+the recovery (``recover/flavours.rpt``):
+
+.. code-block:: text
+
+   class             cells     SLVT      LVT      RVT   SLVT% leakage_mW
+   window            54467     1262     4002    49203     2.3     0.2579
+   dispatch          33680     1371     3152    29157     4.1     0.1756
+   receive             735      280      130      325    38.1     0.0586
+   ports              2790       42       82     2666     1.5     0.0127
+   setup_repair      15778     1294     1766    12718     8.2     0.1506
+   other_repair      10178       20       25    10133     0.2     0.0170
+   clock              2350     2350        0        0   100.0     0.4094
+   other               469       18       24      427     3.8     0.0021
+   total            120447     6637     9181   104629     5.5     1.0840
+
+Run 43 is ``make GRADE=1200 signoff SIGNOFF_RECORD=--record`` on commit
+4d4824f, 01:06 to 03:15 (2 h 9 min, 37.7 GB peak), slices included:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcl_slice_1200: 28 passed
+   SIGNOFF PASS mcl_slice_1200_eco: 29 passed
+   SIGNOFF FAIL mcl_top_1200 (not signed off): 27 passed; failed: goals; open: ir
+     fail pending/setup_slack_ns: nothing fails under the pending row
+       mcl_top_1200:goals:setup_slack_ns: remove the row
+   SIGNOFF FAIL mcl_top_1200_eco (not signed off): 29 passed; failed: goals
+     fail pending/setup_slack_ns: nothing fails under the pending row
+       mcl_top_1200_eco:goals:setup_slack_ns: remove the row
+   equiv-slice, scan-slice, scan-top, xcheck: 4 passed (beside)
+   flat-timing 12/0, flat-skew 10/0, design-targets 9/0, flat-ir 16/0,
+   signoff-cases 2/0
+   12 passed, 2 failed
+
+Both top failures are the two pending rows of run 42's setup miss, which
+the command asks to remove once nothing fails under them. They went
+(6f03d49), and run 44 ran the top's two configurations again on that
+commit (``SIGNOFF_RUNS="mcl_top_eco mcl_top"``), with the slice's verdicts
+of run 43, whose RTL and layout are unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcl_top_1200_eco: 30 passed
+   SIGNOFF OPEN mcl_top_1200 (not signed off): 28 passed; open: ir
+     fail drop/VSS: 2.3035 % (at most 1.9), 14.5 mV at u_slice3 [open: listed]
+   equiv-slice, scan-slice, scan-top, xcheck: 4 passed (beside)
+   flat-timing 12/0, flat-skew 10/0, design-targets 9/0, flat-ir 16/0,
+   signoff-cases 2/0
+   12 passed, 0 failed
+
+Run 44 took 03:23 to 05:26 (2 h 3 min, 37.9 GB peak, no swap); release
+1.0's hand-off views and two timing sessions of them ran beside it in its
+first 20 minutes. The grade is signed off at both levels after the ECO, the top's
+goals met with room: setup +30.1 ps against +20, hold +7.9 ps against +5,
+IR 1.43% against 1.8%, leakage 1.47 mW against 1.8 mW. The top before the
+ECO is open on its listed VSS row alone (2.30%, as before). Every figure
+of run 44 equals run 43's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 42
+     - Runs 43 and 44
+   * - Top setup at SS, before / after the ECO
+     - +15.6 / +19.2 ps
+     - +29.8 / +30.1 ps
+   * - Top hold at FF, after the ECO
+     - +7.9 ps
+     - +7.9 ps
+   * - Top IR drop after the ECO, VDD / VSS
+     - 1.37% / 1.43%
+     - 1.37% / 1.43%
+   * - Leakage of the top's own cells at SS
+     - 1.57 mW
+     - 1.47 mW
+   * - Placed cells of the top, SLVT among them
+     - 120,447, 7,427
+     - 120,447, 6,637
+   * - Flat timing, setup SS / hold FF
+     - +19.6 / +6.5 ps
+     - +30.1 / +6.5 ps
+   * - Flat IR at 1.25 times the virus power
+     - 2.09% (VSS at ``u_slice1``)
+     - 2.09% (VSS at ``u_slice3``)
+   * - Virus power, top with slices (estimate)
+     - 99.1 mW
+     - 99.0 mW
+
+Run 43 wrote the grade's slice rows into ``signoff.csv`` and run 44 its top
+rows. Not run for this state: a release run on a clean clone at either
+grade, and the CI script on a clean clone.

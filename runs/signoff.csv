@@ -78,35 +78,35 @@ mcl_top,wire_length_um,1.47837e+06
 mcl_top_1200,bench_chain_step_cycles,2
 mcl_top_1200,bench_latency_cycles,22
 mcl_top_1200,bench_lookups_per_kcycle,1000
-mcl_top_1200,cell_area_um2,16303.7
-mcl_top_1200,core_area_um2,305423
-mcl_top_1200,die_area_um2,310219
-mcl_top_1200,excepted_endpoints,382
-mcl_top_1200,exceptions,13
-mcl_top_1200,hold_slack_ns,0.008008
-mcl_top_1200,max_delays_ns,4.833
+mcl_top_1200,cell_area_um2,16401.1
+mcl_top_1200,core_area_um2,305032
+mcl_top_1200,die_area_um2,309825
+mcl_top_1200,excepted_endpoints,916
+mcl_top_1200,exceptions,14
+mcl_top_1200,hold_slack_ns,0.007911
+mcl_top_1200,max_delays_ns,5.333
 mcl_top_1200,period_ns,0.833
-mcl_top_1200,power_mw,98.8224
-mcl_top_1200,setup_slack_ns,0.025888
-mcl_top_1200,synth_cells,96373
+mcl_top_1200,power_mw,99.0057
+mcl_top_1200,setup_slack_ns,0.02982
+mcl_top_1200,synth_cells,96248
 mcl_top_1200,timed_endpoints,59696
-mcl_top_1200,wire_length_um,1.43707e+06
+mcl_top_1200,wire_length_um,1.47319e+06
 mcl_top_1200_eco,bench_chain_step_cycles,2
 mcl_top_1200_eco,bench_latency_cycles,22
 mcl_top_1200_eco,bench_lookups_per_kcycle,1000
-mcl_top_1200_eco,cell_area_um2,16303.7
-mcl_top_1200_eco,core_area_um2,305423
-mcl_top_1200_eco,die_area_um2,310219
-mcl_top_1200_eco,excepted_endpoints,382
-mcl_top_1200_eco,exceptions,13
-mcl_top_1200_eco,hold_slack_ns,0.008011
-mcl_top_1200_eco,max_delays_ns,4.833
+mcl_top_1200_eco,cell_area_um2,16401.1
+mcl_top_1200_eco,core_area_um2,305032
+mcl_top_1200_eco,die_area_um2,309825
+mcl_top_1200_eco,excepted_endpoints,916
+mcl_top_1200_eco,exceptions,14
+mcl_top_1200_eco,hold_slack_ns,0.007911
+mcl_top_1200_eco,max_delays_ns,5.333
 mcl_top_1200_eco,period_ns,0.833
-mcl_top_1200_eco,power_mw,98.8184
-mcl_top_1200_eco,setup_slack_ns,0.027878
-mcl_top_1200_eco,synth_cells,96373
+mcl_top_1200_eco,power_mw,99.0027
+mcl_top_1200_eco,setup_slack_ns,0.030115
+mcl_top_1200_eco,synth_cells,96248
 mcl_top_1200_eco,timed_endpoints,59696
-mcl_top_1200_eco,wire_length_um,1.43707e+06
+mcl_top_1200_eco,wire_length_um,1.47319e+06
 mcl_top_eco,bench_chain_step_cycles,2
 mcl_top_eco,bench_latency_cycles,22
 mcl_top_eco,bench_lookups_per_kcycle,1000

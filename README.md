@@ -20,42 +20,42 @@ clear-pending bit through its own reset, and is in reset from the first
 `reg_clk` edge 0.5 ns or more after `reg_rst_n` falls (design review R-6 to
 R-8). The top's views leave out the clock ports' driver, `reg_rst_n` to
 `reg_ack` has a bound of one `reg_clk` period, which the specification's
-limits now allow, and the top ECO's goals follow the closed route. The top
-was laid out again from the RTL at both grades in runs 41 (1.125 GHz) and
-42 (1.2 GHz) on commit e7a7cb7, in the development build folder
-(runs/port-reset-edge.rst). Release 1.0's configurations are signed off in
-run 41: SIGNOFF PASS for the slice before and after its ECO and for the
-top after its ECO. The 1.2 GHz grade is not signed off at this commit: its
-top reads +19.2 ps of setup after the ECO (+15.6 ps before it) against the
-grade's own goal of +20 ps, and run 42 ran only the top's sign-off runs, so
-the levels check found the grade's slice verdict (run 39) older than the
-top's RTL. These were not release runs on a clean clone. The figures below
-are from runs 41 and 42 unless an entry names another run. SRAM figures
-rest on the SRAM's typical-only view and are estimates.
+limits now allow, and the top ECO's goals follow the closed route. The
+grade's leakage recovery times the routed top on the sign-off extractor's
+parasitics, and the hand-off SPEF of each level comes from that extractor.
+The top was laid out again from the RTL at both grades, release 1.0 in run
+41 on commit e7a7cb7 and the grade in run 43 on commit 4d4824f, in the
+development build folder (runs/port-reset-edge.rst). Release 1.0's
+configurations are signed off in run 41, the grade's in runs 43 (the
+slice) and 44 (the top, commit 6f03d49): SIGNOFF PASS for the slice before
+and after its ECO and for the top after its ECO, at both grades. These were
+not release runs on a clean clone. The figures below are from runs 41 and
+44 unless an entry names another run. SRAM figures rest on the SRAM's
+typical-only view and are estimates.
 
 | Target | Specification | 1.125 GHz | 1.2 GHz grade | Run |
 |---|---|---|---|---|
-| Core clock, SS | 888 ps / 833 ps | slice +89.7 ps, top +36.7 ps (sign-off, after the ECO; +37.5 ps before it) | slice +96.5 ps (run 39), top +19.2 ps (sign-off, after the ECO; +15.6 ps before it), below the grade's goal of +20 ps | runs 41 and 42 |
-| Hold, FF | met | slice +9.3 ps, top +10.9 ps (sign-off, after the ECO) | slice +8.3 ps (run 39), top +7.9 ps (sign-off, after the ECO) | runs 41 and 42 |
-| Latency, no conflicts or chains | at most 28 cycles | 22 cycles | 22 cycles | bench `smoke` in the sign-off, runs 41 and 42 |
-| Throughput, uniform keys, no chains | at least 850 per 1,000 cycles | 1,000 | 1,000 | bench `throughput` in the sign-off, runs 41 and 42 |
-| Chain step | 2 cycles | 2 cycles | 2 cycles | bench `chains` in the sign-off, runs 41 and 42 |
-| Virus accepts a lookup every cycle | every cycle after warm-up | every cycle of 3,000 | every cycle of 3,000 | bench `virus` in the sign-off, runs 41 and 42 |
-| Skew through the hierarchy | 100 ps | 40.2 ps (SS), 34.7 ps (FF) | 44.8 ps (SS), 40.4 ps (FF) | `make flat-skew`, runs 41 and 42 |
-| Top registers against the slices (plan) | 30 ps | 20.6 ps (SS), 21.2 ps (FF) | 22.8 ps (SS), 24.9 ps (FF) | `make flat-skew`, runs 41 and 42 |
-| Flat timing, setup SS / hold FF | met | +39.3 ps / +9.3 ps | +19.6 ps / +6.5 ps | `make flat-timing`, runs 41 and 42 |
-| Clock insertion of the top's registers, SS / FF | (none) | 665 / 383 ps | 509 / 335 ps | sign-off's mean arrival at the port registers, runs 41 and 42 |
-| Static IR drop at 1.25 x virus | 3% per rail | 2.43% (VDD at slice 4) | 2.09% (VSS at slice 1) | `make flat-ir`, runs 41 and 42 |
-| IR drop at 1.0 x, slice / top share | 0.5% / 1.9% | 0.23% / top VDD 1.72%, VSS 1.70% (2.15% before the ECO) | 0.24% (run 39) / top VDD 1.37%, VSS 1.43% (2.30% before the ECO) | sign-off, runs 41 and 42 |
-| Virus power, top with slices (estimate) | (none) | 91.9 mW | 99.1 mW | sign-off, runs 41 and 42 |
-| Leakage of the top's own cells at SS | (none); the grade's configurations' goal is at most 1.8 mW | 0.88 mW | 1.57 mW | sign-off, runs 41 and 42 |
-| SRAM power in the virus run | at least 2.5 mW / 2.67 mW (estimate) | 3.16 to 3.17 mW | 3.36 to 3.37 mW (at least 2.67 mW) | `make design-targets`, runs 41 and 42 |
-| Slice utilization | 53% | 53.0% | 52.9% | `make design-targets`, runs 41 and 42 |
-| Channels between slices | at most 12 um | 11.88 um (west), 11.83 um (south) | the same | `make design-targets`, runs 41 and 42 |
-| SLVT share, slice / top / design | at most 25% of cells | 0.0% / 0.0% / 0.0% | 0.2% / 6.2% / 3.7% | `make design-targets`, runs 41 and 42 |
-| Cells at synthesis, slice / top | at most 24,000 / 190,000 | 8,884 / 94,468 | 8,900 (run 39) / 96,248 | sign-off, runs 41 and 42 |
-| Die area at RTL freeze, slice / top | at most 7,925 / 310,220 um2 | 7,924 / 310,219 um2 (L 156,784 um2) | the same | runs 41 and 42 |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 supply | as specified | as specified | runs 41 and 42 |
+| Core clock, SS | 888 ps / 833 ps | slice +89.7 ps, top +36.7 ps (sign-off, after the ECO; +37.5 ps before it) | slice +96.5 ps (run 43), top +30.1 ps (sign-off, after the ECO; +29.8 ps before it) | runs 41 and 44 |
+| Hold, FF | met | slice +9.3 ps, top +10.9 ps (sign-off, after the ECO) | slice +8.3 ps (run 43), top +7.9 ps (sign-off, after the ECO) | runs 41 and 44 |
+| Latency, no conflicts or chains | at most 28 cycles | 22 cycles | 22 cycles | bench `smoke` in the sign-off, runs 41 and 44 |
+| Throughput, uniform keys, no chains | at least 850 per 1,000 cycles | 1,000 | 1,000 | bench `throughput` in the sign-off, runs 41 and 44 |
+| Chain step | 2 cycles | 2 cycles | 2 cycles | bench `chains` in the sign-off, runs 41 and 44 |
+| Virus accepts a lookup every cycle | every cycle after warm-up | every cycle of 3,000 | every cycle of 3,000 | bench `virus` in the sign-off, runs 41 and 44 |
+| Skew through the hierarchy | 100 ps | 40.2 ps (SS), 34.7 ps (FF) | 44.8 ps (SS), 40.4 ps (FF) | `make flat-skew`, runs 41 and 44 |
+| Top registers against the slices (plan) | 30 ps | 20.6 ps (SS), 21.2 ps (FF) | 22.8 ps (SS), 24.9 ps (FF) | `make flat-skew`, runs 41 and 44 |
+| Flat timing, setup SS / hold FF | met | +39.3 ps / +9.3 ps | +30.1 ps / +6.5 ps | `make flat-timing`, runs 41 and 44 |
+| Clock insertion of the top's registers, SS / FF | (none) | 665 / 383 ps | 509 / 335 ps | sign-off's mean arrival at the port registers, runs 41 and 44 |
+| Static IR drop at 1.25 x virus | 3% per rail | 2.43% (VDD at slice 4) | 2.09% (VSS at slice 3) | `make flat-ir`, runs 41 and 44 |
+| IR drop at 1.0 x, slice / top share | 0.5% / 1.9% | 0.23% / top VDD 1.72%, VSS 1.70% (2.15% before the ECO) | 0.24% (run 43) / top VDD 1.37%, VSS 1.43% (2.30% before the ECO) | sign-off, runs 41 and 44 |
+| Virus power, top with slices (estimate) | (none) | 91.9 mW | 99.0 mW | sign-off, runs 41 and 44 |
+| Leakage of the top's own cells at SS | (none); the grade's configurations' goal is at most 1.8 mW | 0.88 mW | 1.47 mW | sign-off, runs 41 and 44 |
+| SRAM power in the virus run | at least 2.5 mW / 2.67 mW (estimate) | 3.16 to 3.17 mW | 3.36 to 3.37 mW (at least 2.67 mW) | `make design-targets`, runs 41 and 44 |
+| Slice utilization | 53% | 53.0% | 52.9% | `make design-targets`, runs 41 and 44 |
+| Channels between slices | at most 12 um | 11.88 um (west), 11.83 um (south) | the same | `make design-targets`, runs 41 and 44 |
+| SLVT share, slice / top / design | at most 25% of cells | 0.0% / 0.0% / 0.0% | 0.2% / 5.5% / 3.3% | `make design-targets`, runs 41 and 44 |
+| Cells at synthesis, slice / top | at most 24,000 / 190,000 | 8,884 / 94,468 | 8,900 (run 43) / 96,248 | sign-off, runs 41 and 44 |
+| Die area at RTL freeze, slice / top | at most 7,925 / 310,220 um2 | 7,924 / 310,219 um2 (L 156,784 um2) | the same | runs 41 and 44 |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 supply | as specified | as specified | runs 41 and 44 |
 | Mutants caught, top / slice | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | the same bench and RTL | sign-off, run 41 |
 
 ## Closed and open
@@ -76,40 +76,35 @@ SIGNOFF_RECORD=--record` on the build of commit e7a7cb7, in the
 development build folder: SIGNOFF PASS for the slice before and after its
 ECO and for the top after its ECO (goals met: IR, and setup and hold within
 the ECO's allowance), the top before its ECO open on its listed VSS row
-alone, and 14 of 14 steps passed, the own checks included. Run 42 is the
-same at the 1.2 GHz grade with the top's two sign-off runs and the own
-checks alone (`SIGNOFF_RUNS="mcl_top mcl_top_eco"`): SIGNOFF FAIL for the top
-before and after its ECO, each on the setup goal and on the levels check's
-stale slice verdict alone (the VSS row before the ECO is listed), and 10
-of 12 steps passed, every own check included. The IR
-ECOs and the grade's recovery find their objects by query and ran on the
-new layouts unchanged, so no earlier ECO script or patch stands outside the
-build.
+alone, and 14 of 14 steps passed, the own checks included. Run 43 is the
+same at the 1.2 GHz grade on commit 4d4824f: SIGNOFF PASS for the slice
+before and after its ECO, and the top's two configurations failed only on
+the two setup rows that run 42 had left in signoff/pending, which the
+command asks to remove once nothing fails under them. Run 44 ran the top's
+two configurations again once the rows were gone (commit 6f03d49):
+SIGNOFF PASS for the top after its ECO (goals met: setup +30.1 ps, hold
++7.9 ps, IR 1.43%, leakage 1.47 mW), the top before its ECO open on its
+listed VSS row alone, and 12 of 12 steps passed, the own checks included. The IR ECOs and the
+grade's recovery find their objects by query and ran on the new layouts
+unchanged, so no earlier ECO script or patch stands outside the build.
 
 Releases 1.0 (runs 17, 23, 32 and 37), 1.1.1 (run 30) and 1.2 (run 36)
 were signed off at their release commits, as doc/release.rst describes.
 
 Open:
 
-- The 1.2 GHz grade's top misses its own setup goal of +20 ps: +15.6 ps
-  before the ECO and +19.2 ps after it (run 42), on the receive stage's
-  writes into the window slots (`u_receive.cross_index` to
-  `g_slot[*].index`). The leakage recovery judges slack with the flow's
-  timing and kept the whole top at 30 ps or more by that measure (28.7 ps
-  after the final extraction of run 42's layout), where sign-off reads 15.6 ps. Both rows stand in signoff/pending. The grade's slice
-  sign-off has to run again at this commit, since its verdict (run 39)
-  predates the top's RTL; run 42's levels check failed on that alone.
 - No release run on a clean clone has been made of this state.
 - The top before the ECO reads 2.15% on VSS against its 1.9% share, and the
-  grade's 2.30% (runs 41 and 42). Both stay in signoff/pending, since the
+  grade's 2.30% (runs 41 and 44). Both stay in signoff/pending, since the
   base configurations judge the layouts before the ECO; the ECO
   configurations meet the share.
-- The recovery judges slack with the flow's own timing. Its 40 ps floor
-  on the paths into and out of the slices rests on one measured gap: the
-  flow read the worst such path 13 ps better than sign-off (run 35). The
-  stage does not read sign-off's timing itself, so a change of the layout
-  or of the slice's views can need the floor again; the grade's sign-off
-  goal of +20 ps setup catches a miss.
+- The flow's own stage reports time on the router's extraction, which
+  differs from the sign-off extractor's by up to 20% a net. On the
+  recovered grade, whose recovery and hand-off SPEF use the sign-off
+  extractor, the final and ECO stages' reports read -15.4 and -15.3 ps of
+  setup where sign-off reads +29.8 and +30.1 ps; on release 1.0's top they
+  read 8 ps worse than sign-off. The flow's setup repair before the
+  recovery still works on the router's extraction.
 - The timer does not follow a path through a flip-flop's asynchronous
   clear. In the functional mode the bounds from `rst_n` to `req_ready` and
   `res_valid` and from `reg_rst_n` to `reg_ack` are therefore timed on the
@@ -147,6 +142,7 @@ read only the build beside them.
 
 The project needs the sign-off command `signoff`, which judges every level
 against its limits in signoff/, the ASAP7 platform of OpenROAD-flow-scripts
-($FLOW_HOME), OpenROAD and KLayout for pictures and GDS, Verilator, Python 3
+($FLOW_HOME), OpenROAD for pictures and the sign-off extractor's SPEF,
+KLayout for the GDS, Verilator, Python 3
 with NumPy, and the synthesis, layout, simulation and equivalence tools
 named in tools/README.rst.
