@@ -159,8 +159,9 @@ reset at every ``reg_clk`` edge 0.5 ns or more after ``reg_rst_n`` falls.
 The grade's leakage recovery now times the routed top on the sign-off
 extractor's parasitics, and the hand-off SPEF of each level comes from that
 extractor (runs/port-reset-edge.rst). The top was laid out again at both
-grades, release 1.0 in run 41 on commit e7a7cb7 and the grade in run 43 on
-commit 4d4824f, in the development build folder. Release 1.0's
+grades on commit e7a7cb7 (runs 41 and 42), and the grade's recovery and
+later stages again in run 43 on commit 4d4824f, in the development build
+folder. Release 1.0's
 configurations are signed off in run 41, the grade's in runs 43 (the
 slice) and 44 (the top, commit 6f03d49): SIGNOFF PASS for the slice before
 and after its ECO and for the top after its ECO, at both grades. No

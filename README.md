@@ -23,9 +23,10 @@ R-8). The top's views leave out the clock ports' driver, `reg_rst_n` to
 limits now allow, and the top ECO's goals follow the closed route. The
 grade's leakage recovery times the routed top on the sign-off extractor's
 parasitics, and the hand-off SPEF of each level comes from that extractor.
-The top was laid out again from the RTL at both grades, release 1.0 in run
-41 on commit e7a7cb7 and the grade in run 43 on commit 4d4824f, in the
-development build folder (runs/port-reset-edge.rst). Release 1.0's
+The top was laid out again from the RTL at both grades on commit e7a7cb7,
+release 1.0 in run 41 and the grade in run 42, and the grade's recovery and
+later stages again in run 43 on commit 4d4824f, in the development build
+folder (runs/port-reset-edge.rst). Release 1.0's
 configurations are signed off in run 41, the grade's in runs 43 (the
 slice) and 44 (the top, commit 6f03d49): SIGNOFF PASS for the slice before
 and after its ECO and for the top after its ECO, at both grades. These were
