@@ -40,7 +40,6 @@ module mcl_reg_port (
   logic clear_pending;    // PORT_STATUS bit 1
   logic start;
   logic clearing;
-  logic abort_now;
   logic clear_taken;
   logic clear_done;
 
@@ -93,14 +92,6 @@ module mcl_reg_port (
     end
   end
 
-  // ABORT ECHO
-  // The echo rises only when an access has been answered as aborted under the
-  // core's abort flag, and the core holds the flag until then. A core reset
-  // that falls between accesses therefore aborts the next access to reach the
-  // core, so that software learns that the configuration and staging
-  // registers have returned to their reset values.
-  assign abort_now = abort_seen && (state == PORT_FORWARD || state == PORT_REQUEST && !ack_seen);
-
   // HANDSHAKE
   always_ff @(posedge reg_clk) begin
     if (in_reset) begin
@@ -111,7 +102,14 @@ module mcl_reg_port (
       port_echo <= 1'b0;
       aborted <= 1'b0;
     end else begin
-      port_echo <= abort_seen && (port_echo || abort_now);
+      // ABORT ECHO
+      // The echo rises at the edge after an aborted answer, at which the
+      // master samples reg_ack, and only outside a port reset. The core holds
+      // its abort flag until the echo, so a core reset that no answer has
+      // reached the master for aborts the next access to reach the core, and
+      // software learns that the configuration and staging registers have
+      // returned to their reset values.
+      port_echo <= abort_seen && (port_echo || state == PORT_DONE && aborted);
 
       case (state)
         PORT_IDLE: begin
