@@ -12,10 +12,13 @@ UNROTATED = {"N", "FN"}
 # TARGETS
 # The specification's figures: slice utilization 53%, slice signals on M1 to
 # M6 with pins on its north edge, top signals up to M7, plain channels of at
-# most 12 um, four chains in a slice and eight at the top.
+# most 12 um, four chains in a slice and eight at the top. The top's L is
+# the outline at RTL freeze (um).
 TARGETS = {
     "mcl_slice": {"utilization": 0.53, "top_layer": "M6", "pin_layer": "M5", "supply_pin_layer": "M6", "chains": 4},
-    "mcl_top": {"top_layer": "M7", "supply_pin_layer": "M9", "channel_max": 12.0, "chains": 8},
+    "mcl_top": {"top_layer": "M7", "supply_pin_layer": "M9", "channel_max": 12.0, "chains": 8,
+                "outline": [(0.0, 0.0), (540.432, 0.0), (540.432, 179.820), (151.200, 179.820), (151.200, 574.020),
+                            (0.0, 574.020)]},
 }
 
 
@@ -131,6 +134,11 @@ def bounding_box(points):
     return min(xs), min(ys), max(xs), max(ys)
 
 
+def same_points(points, expected):
+    return len(points) == len(expected) and all(abs(x - ex) < 5e-4 and abs(y - ey) < 5e-4
+                                                for (x, y), (ex, ey) in zip(points, expected))
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -197,7 +205,12 @@ def check_slice(report, layout, settings, sizes, chains, targets):
 def check_top(report, layout, settings, sizes, chains, targets):
     report.check("settings/layers", LAYER_ORDER.index(highest_layer(settings["signal_layers"])) <= LAYER_ORDER.index(targets["top_layer"]),
                  f"signal {settings['signal_layers']}, at most {targets['top_layer']}")
-    report.check("die/outline", len(layout["die"]) == 6, f"{len(layout['die'])} corners (an L has six)")
+    frozen = sorted(targets["outline"])
+    values = [float(value) for value in settings["die_outline"].split()]
+    planned = sorted(zip(values[0::2], values[1::2]))
+    report.check("settings/outline", same_points(planned, frozen), f"flow plans {planned}, frozen {frozen}")
+    placed = sorted(layout["die"])
+    report.check("die/outline", same_points(placed, frozen), f"die {placed}, frozen {frozen}")
 
     slices = {n: c for n, c in layout["components"].items() if c["master"] == "mcl_slice"}
     report.check("slices/count", sorted(slices) == [f"u_slice{i}" for i in range(8)], f"{len(slices)} slices")

@@ -51,36 +51,21 @@ set channel [expr {min($slice_nets * $m6_pitch / $track_use, 12.0)}]
 # SOUTH CORRIDOR
 # The south arm's nets run east along the arm's inner edge on M4 and M6:
 # 560 nets / (0.75 x (1/0.048 + 1/0.064) tracks a um) = 20.5 um for the
-# crossbar, and 7 um more for clock branches, reset and scan.
+# crossbar, which the slices check holds the corridor to.
 set tracks_per_um [expr {1.0 / $m4_pitch + 1.0 / $m6_pitch}]
 set crossbar_width [expr {$arm_nets / ($track_use * $tracks_per_um)}]
-set corridor [snap_up [expr {$crossbar_width + $corridor_extra}] $row_height]
 
 # CORNER
-# The corner is a slice wide and a slice plus the corridor high, unless the
-# top's logic needs more at the planned density. Then both the width and
-# the height grow by the same amount, which becomes a corridor along the west
-# arm's inner edge and widens the south corridor, so the outline stays an L.
-# With WINDOW at 24, 7,480 um2 of cells with their scan twins ask for
-# 7,480 x 1.1 / 0.6 = 13,700 um2 against 88.4 x 117.2 um, so both sides grow
-# by 15 um: a corner of 104 x 133 um, a west corridor of 15 um and a south
-# corridor of 43 um. At 48 the corner was 147 x 176 um.
-set corner_area [expr {$cell_area * (1.0 + $growth) / $corner_density}]
-set base_width $slice_width
-set base_height [expr {$slice_height + $corridor}]
-set grow 0.0
-if {$corner_area > $base_width * $base_height} {
-  set sum [expr {$base_width + $base_height}]
-  set grow [expr {(-$sum + sqrt($sum * $sum - 4.0 * ($base_width * $base_height - $corner_area))) / 2.0}]
-}
+# The corner's inner edges come from the frozen outline, one margin inside it.
 set margin $core_margin
-set corner_right [snap_up [expr {$margin + $slice_width + $grow}] $slice_step_x]
-set corner_top [snap_up [expr {$margin + $base_height + $grow}] $row_height]
+lassign $die_outline - - die_right - - inner_y inner_x - - die_top -
+set corner_right [expr {$inner_x - $margin}]
+set corner_top [expr {$inner_y - $margin}]
 set west_corridor [expr {$corner_right - $margin - $slice_width}]
 set south_corridor [expr {$corner_top - $margin - $slice_height}]
-puts [format "Corner: cells %.0f um2 (scan twins), %.0f um2 at %.0f%% with %.0f%% growth; grown by %.1f um to %.1f x %.1f um" \
-  $cell_area $corner_area [expr {100 * $corner_density}] [expr {100 * $growth}] $grow \
-  [expr {$corner_right - $margin}] [expr {$corner_top - $margin}]]
+set corner_cells [expr {$cell_area / (($corner_right - $margin) * ($corner_top - $margin))}]
+puts [format "Corner: %.1f x %.1f um, cells %.0f um2 (scan twins), %.0f%% of it" \
+  [expr {$corner_right - $margin}] [expr {$corner_top - $margin}] $cell_area [expr {100 * $corner_cells}]]
 puts [format "Corridors: crossbar %.1f um for %d nets, south %.2f um, west %.2f um; channels %.2f um" \
   $crossbar_width $arm_nets $south_corridor $west_corridor $channel]
 
@@ -102,19 +87,18 @@ foreach number {4 5 6 7} {
 set core_right [snap_up [expr {$x - $channel}] $slice_step_x]
 
 # DIE
-# The core is the L through the slices' outer edges, and the die lies one
-# margin outside it: 497 x 531 um with arms 108 and 137 um wide, 110,600 um2
-# in all (542 x 575 um and 157,000 um2 with WINDOW at 48).
+# The slices fill the arms out to the frozen outline, one margin inside it.
+# A slice of another size would leave the arms short or long of it.
+if {abs($core_right + $margin - $die_right) > 1e-6 || abs($core_top + $margin - $die_top) > 1e-6} {
+  error [format "slices end at %.3f x %.3f um, the frozen outline at %.3f x %.3f um" \
+    [expr {$core_right + $margin}] [expr {$core_top + $margin}] $die_right $die_top]
+}
 set core_polygon [list \
   $margin $margin  $core_right $margin  $core_right $corner_top  $corner_right $corner_top \
   $corner_right $core_top  $margin $core_top]
-set die_right [expr {$core_right + $margin}]
-set die_top [expr {$core_top + $margin}]
-set inner_x [expr {$corner_right + $margin}]
-set inner_y [expr {$corner_top + $margin}]
-set die_polygon [list 0 0  $die_right 0  $die_right $inner_y  $inner_x $inner_y  $inner_x $die_top  0 $die_top]
+set die_polygon $die_outline
 set die_area [expr {$die_right * $inner_y + $inner_x * ($die_top - $inner_y)}]
-puts [format "Die: L of %.1f x %.1f um, arms %.1f and %.1f um wide, %.0f um2" \
+puts [format "Die: L of %.3f x %.3f um, arms %.3f and %.3f um wide, %.0f um2" \
   $die_right $die_top $inner_x $inner_y $die_area]
 
 initialize_floorplan -site asap7sc7p5t -die_area $die_polygon -core_area $core_polygon

@@ -17,14 +17,13 @@ proc read_physical {} {
 }
 
 # OUTLINE
-# The corner holds the top's own logic at the planned density once the tree,
-# repair and port buffers have grown it by the given share.
-set corner_density 0.60
-set growth 0.10
+# The L at RTL freeze (um), from the origin around to the west edge. The
+# corner was sized then for the top's logic at 60% density after 10% growth,
+# and every later netlist is laid out on this outline.
+set die_outline {0 0 540.432 0 540.432 179.820 151.200 179.820 151.200 574.020 0 574.020}
 set core_margin 2.16
 set slice_halo 2.0
 set track_use 0.75                     ;# share of tracks that signal nets may take
-set corridor_extra 7.0                 ;# clock branches, reset and scan beside the crossbar
 
 # LAYERS
 set signal_layers M2-M7
