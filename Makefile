@@ -437,11 +437,31 @@ floorplan-mcl_slice: $(BUILD)/mcl_slice/place/done
 	python3 scripts/check_floorplan.py --block mcl_slice --def $(BUILD)/mcl_slice/place/mcl_slice.def \
 	  --settings flow/mcl_slice/setup.tcl --chains $(BUILD)/mcl_slice/place/scan_chains.tsv --lef $(CELL_LEFS)
 
-# The bad slice must fail the floorplan check.
+floorplan-mcl_top: $(BUILD)/mcl_top/place/done
+	python3 scripts/check_floorplan.py --block mcl_top --def $(BUILD)/mcl_top/place/mcl_top.def \
+	  --settings flow/mcl_top/setup.tcl --chains $(BUILD)/mcl_top/place/scan_chains.tsv \
+	  --lef $(CELL_LEFS) $(BUILD)/mcl_slice/views/mcl_slice.lef --sources $(BUILD)/mcl_top/floorplan/supply_sources.tsv
+
+# The bad slice must fail the floorplan check. The top's case passes on the
+# frozen L and must fail on its die outline once the L is one site step
+# narrower and one row lower, as the grade's top was laid out in run 42.
+floorplan_top_case = python3 scripts/check_floorplan.py --block mcl_top --def $(1) --settings flow/mcl_top/setup.tcl \
+  --chains tests/cases/floorplan/top_chains.tsv --lef $(CELL_LEFS) tests/cases/floorplan/slice.lef
+DRIFTED_DIE = DIEAREA ( 0 0 ) ( 0 573750 ) ( 150768 573750 ) ( 150768 179550 ) ( 540000 179550 ) ( 540000 0 ) ;
 floorplan-case:
 	@if python3 scripts/check_floorplan.py --block mcl_slice --def tests/cases/floorplan/bad_slice_layout.txt \
 	  --settings tests/cases/floorplan/bad_settings.tcl --chains tests/cases/floorplan/bad_chains.tsv --lef $(CELL_LEFS); \
 	then echo "the bad slice passed the floorplan check"; exit 1; else echo "the bad slice failed the floorplan check, as it must"; fi
+	@mkdir -p $(CI)
+	@$(call floorplan_top_case,tests/cases/floorplan/top_layout.txt) > $(CI)/floorplan-top.log || \
+	  { cat $(CI)/floorplan-top.log; echo "the top's case on the frozen L failed the floorplan check"; exit 1; }
+	@echo "the top's case on the frozen L passed the floorplan check: $$(tail -1 $(CI)/floorplan-top.log)"
+	@sed 's/^DIEAREA .*/$(DRIFTED_DIE)/' tests/cases/floorplan/top_layout.txt > $(CI)/drifted_top_layout.txt
+	@if $(call floorplan_top_case,$(CI)/drifted_top_layout.txt) > $(CI)/floorplan-drifted.log; \
+	then echo "the top on a drifted L passed the floorplan check"; exit 1; fi
+	@grep -q "^FAIL  die/outline" $(CI)/floorplan-drifted.log || \
+	  { cat $(CI)/floorplan-drifted.log; echo "the top on a drifted L failed, but not on its die outline"; exit 1; }
+	@echo "the top on a drifted L failed the floorplan check on its die outline, as it must"
 
 # The top's mutants take most of the time, so that step runs beside the
 # others, with its output shown when they are done.
@@ -470,7 +490,7 @@ ci:
 SIGNOFF_JOBS ?= 12
 SIGNOFF_RUNS := mcl_slice mcl_slice_eco mcl_top mcl_top_eco
 SIGNOFF_SEQUENCE := $(addprefix signoff-,$(SIGNOFF_RUNS))
-SIGNOFF_BESIDE := equiv-slice scan-slice scan-top xcheck
+SIGNOFF_BESIDE := equiv-slice scan-slice scan-top xcheck floorplan-mcl_top
 SIGNOFF_AFTER := flat-timing flat-skew design-targets flat-ir signoff-cases
 .PHONY: signoff signoff-beside maps pictures $(SIGNOFF_SEQUENCE)
 
