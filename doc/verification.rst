@@ -228,10 +228,11 @@ Runs
        by ``reg_rst_n`` at 21 times from 0.3 to 11.3 ns after its request;
        ``PORT_STATUS`` reads first seen at the third, fourth and fifth
        ``reg_clk`` edge after ``reg_rst_n`` rises; ``reg_rst_n`` in the
-       cycle after the port takes an access, with a core reset not yet
-       reported; a ``CLEAR`` request that ``reg_rst_n`` cuts before the port
-       takes it; a clear cut by ``reg_rst_n`` and then by ``rst_n``, and by
-       both within 2 ns
+       cycle after the port takes an access, and in the cycle after it
+       answers the access as aborted, with a core reset not yet reported; a
+       ``CLEAR`` request that ``reg_rst_n`` cuts before the port takes it; a
+       clear cut by ``reg_rst_n`` and then by ``rst_n``, and by both within
+       2 ns
      - see below
      - DR-8, R-2
    * - ``regs``
@@ -365,12 +366,16 @@ Register port reset
   ``rst_n`` for 10 cycles with the port idle. 20 ``reg_clk`` cycles later a
   ``TABLE_CMD`` write (or an ``ID`` read, after ``GROUP_LEN`` and
   ``CHAIN_LIMIT`` writes) is cut by ``reg_rst_n`` falling 1.25 to 1.75
-  ``reg_clk`` periods after its request (three points drawn by the seed),
-  after the port has taken it and before the next edge. The command repeated
-  8 cycles after the release must be answered as aborted (``PORT_STATUS``
-  1), the route and the unwritten staged entry must keep their values, and
-  ``GROUP_LEN`` and ``CHAIN_LIMIT`` read their reset values. The command
-  repeated after restaging takes effect once.
+  ``reg_clk`` periods after its request, after the port has taken it and
+  before the next edge, or 2.1 to 2.8 periods after it, after the port has
+  answered it as aborted and 0.6 ns or more before the master samples
+  ``reg_ack`` (three points in each range, drawn by the seed). The master must see no
+  acknowledge for the cut access, since an answer reaches it only at an edge
+  that samples ``reg_ack`` high. The command repeated 8 cycles after the
+  release must be answered as aborted (``PORT_STATUS`` 1), the route and the
+  unwritten staged entry must keep their values, and ``GROUP_LEN`` and
+  ``CHAIN_LIMIT`` read their reset values. The command repeated after
+  restaging takes effect once.
 * A ``CLEAR`` request cut by ``reg_rst_n`` 0.2 to 0.7 ``reg_clk`` periods
   after it rises, before the port can take it, with ``reg_req`` held over the
   next edge and ``reg_rst_n`` low 2.5 to 3.5 cycles (three points drawn by

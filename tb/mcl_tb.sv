@@ -1984,11 +1984,12 @@ module mcl_tb;
   endtask
 
   // CORE RESET REPORT THROUGH A PORT RESET
-  // rst_n falls between accesses, and reg_rst_n falls in the reg_clk cycle after the
-  // port takes the next access, whose reg_ack never rises. No access has reported the
-  // core reset, so the access that the master repeats after the release must be
-  // answered as aborted. The reset returns the staging registers to 0, so a TABLE_CMD
-  // executed in its place would write 0 to slice 0's field entry 0, which holds a route.
+  // rst_n falls between accesses, and reg_rst_n falls either in the reg_clk cycle
+  // after the port takes the next access, or in the cycle after the port answers it
+  // as aborted, before the master samples reg_ack. Either way the master has seen no
+  // answer, so the access that it repeats after the release must be answered as
+  // aborted. The reset returns the staging registers to 0, so a TABLE_CMD executed in
+  // its place would write 0 to slice 0's field entry 0, which holds a route.
   task automatic core_reset_report_round(bit read_id, real fall_periods, bit [11:0] source_class,
                                          bit [63:0] route_entry, output bit [31:0] other);
     bit [63:0] staged;
@@ -2034,10 +2035,13 @@ module mcl_tb;
     wait_ready(1'b1);
     repeat (20) @(posedge reg_clk);
 
-    // access cut in the cycle after the port takes it
+    // access cut before the master sees an answer
     issue(!read_id, address, data, id);
     while (reg_req !== 1'b1) @(posedge reg_req);
     port_reset(fall_periods * REG_PERIOD_NS);
+    if (ack_rise_ps > req_rise_ps)
+      note($sformatf("%s: reg_ack rose %0.2f reg_clk periods after reg_req, before reg_rst_n fell",
+                     what, real'(ack_rise_ps - req_rise_ps) / (REG_PERIOD_NS * 1000.0)));
     complete(id, value);
     if (access_acked_last) fail($sformatf("%s: access cut by reg_rst_n was acknowledged", what));
 
@@ -2055,8 +2059,8 @@ module mcl_tb;
 
     // what software finds after the report
     if (read_id) begin
-      expect_register(ADDR_GROUP_LEN, 32'd24, "GROUP_LEN after rst_n and reg_rst_n");
-      expect_register(ADDR_CHAIN_LIMIT, 32'd8, "CHAIN_LIMIT after rst_n and reg_rst_n");
+      expect_register(ADDR_GROUP_LEN, 32'd24, $sformatf("GROUP_LEN after rst_n and reg_rst_n (%s)", what));
+      expect_register(ADDR_CHAIN_LIMIT, 32'd8, $sformatf("CHAIN_LIMIT after rst_n and reg_rst_n (%s)", what));
     end
     table_read(0, ARRAY_FIELD, 0, got);
     if (got != route_entry) begin
@@ -2091,8 +2095,11 @@ module mcl_tb;
                      got, route_entry));
   endtask
 
-  // Three fall positions spread over 1.25 to 1.75 periods, each with a TABLE_CMD and
-  // with an ID read as the cut access.
+  // Three fall positions spread over 1.25 to 1.75 periods and three over 2.1 to 2.8,
+  // each with a TABLE_CMD and with an ID read as the cut access. reg_req rises 0.2 ns
+  // after an edge, so the later ones fall 0.6 to 3.4 ns after the second edge from
+  // there, and at least 0.6 ns before the third, since the port need not be in reset
+  // at an edge less than 0.5 ns after the fall.
   task automatic core_reset_report_after_port_reset();
     bit [11:0] source_class;
     bit [11:0] group_class;
@@ -2116,9 +2123,10 @@ module mcl_tb;
     load_writes();
     route_entry = model.entries[0][ARRAY_FIELD][0];
 
-    for (int point = 0; point < 3; point++) begin
+    for (int point = 0; point < 6; point++) begin
       for (int read_id = 0; read_id < 2; read_id++) begin
-        fall_periods = 1.25 + 0.5 * (real'(point) + real'(pick(0, 999)) / 1000.0) / 3.0;
+        if (point < 3) fall_periods = 1.25 + 0.5 * (real'(point) + real'(pick(0, 999)) / 1000.0) / 3.0;
+        else fall_periods = 2.1 + 0.7 * (real'(point - 3) + real'(pick(0, 999)) / 1000.0) / 3.0;
         core_reset_report_round(read_id[0], fall_periods, source_class, route_entry, other);
         others.push_back(other);
       end
