@@ -5,8 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each reading worked concrete
 cases through the plan and recomputed its budgets. A second reading of the
 plan later added five reset and ordering cases (R-1 to R-5), three more reset
-cases found in the implemented register port follow as R-6 to R-8, findings
-of the implementation that changed the plan follow as I-1 to I-4, and
+cases found in the implemented register port follow as R-6 to R-9, findings
+of the implementation that changed the plan follow as I-1 to I-5, and
 the hazards of the 1.2 GHz speed grade as G-1 to G-9. Every finding
 below held for the plan as it then stood; the fix is now part of the
 specification, and the last column names the bench run or flow result that
@@ -229,6 +229,19 @@ covers it.
        more after the fall (a set_max_delay on the pin).
      - ``reg_reset`` run (an access cut in the cycle after it is taken, a
        ``CLEAR`` request cut before it is taken)
+   * - R-9
+     - After a core reset that no access has reported, the port answers an
+       access as aborted and ``reg_rst_n`` falls before the next ``reg_clk``
+       edge, so the master never samples ``reg_ack`` high. The port raised
+       its abort echo at the edge of the answer, the core cleared its abort
+       flag, and the access repeated after the release was executed with the
+       reset staging values.
+     - high
+     - The echo rises at the edge after an aborted answer, at which the
+       master samples ``reg_ack``, and only if the port is not in reset at
+       that edge.
+     - ``reg_reset`` run (an access cut after its aborted answer, before the
+       master's edge)
    * - I-1
      - The plan's cell estimates and the ceilings derived from them (36,000
        at the top) lie far below the function at ``WINDOW`` 48: 94,000 cells
@@ -267,6 +280,17 @@ covers it.
      - The slice's IR ECO moves the three drivers onto the nearest M5 strap
        pair and routes their nets again.
      - ECO sign-off of the slice (ir 0.23%, frozen)
+   * - I-5
+     - The top's floorplan sized the corner from each synthesized netlist
+       and snapped it to the site step and the rows. The grade's netlist of
+       96,248 cells gave an L one site step narrower and one row lower than
+       the frozen 540.432 x 574.020 um, which the die-area ceiling does not
+       catch.
+     - medium
+     - The top's settings hold the frozen L, and the floorplan takes the
+       corner's inner edges from it.
+     - floorplan check of the placed top in make signoff, and its case in
+       CI
    * - G-1
      - At 833 ps the port budgets stay absolute (356 ps for ``req_*``,
        445 ps for ``res_*``), so the request port's acceptance logic and the

@@ -539,7 +539,10 @@ the port budget (the block takes the period less the output budget). The reset
 clears bit 0 of ``PORT_STATUS`` and keeps bit 1, because a clear that the core
 has taken goes on and may still be cut by a core reset. A core reset that the
 register side has not yet reported is still reported on the next access. An
-access that the core has already started is completed by the core without an
+aborted answer reports the core reset at the ``reg_clk`` edge at which the
+master samples ``reg_ack`` high, so an answer that ``reg_rst_n`` cuts 0.5 ns
+or more before that edge reports nothing. An access that the core has
+already started is completed by the core without an
 acknowledge, and its effect stands. A request made after ``reg_rst_n`` rises is
 a new access, acknowledged normally, and executed once unless it reports a core
 reset. The port takes no request at the first three rising edges of ``reg_clk``

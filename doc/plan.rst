@@ -341,6 +341,8 @@ the corner therefore grow by 58.2 um, which becomes a west corridor of
 58.5 um and widens the south corridor to 85.9 um, so the inner edges stay
 straight. The corner is then 146.9 x 175.5 um, and the die is an L of
 540.4 x 574.0 um with arms 151.2 and 179.8 um wide, 156,784 um2 in all.
+This L was frozen at RTL freeze, and the floorplan takes its corners from
+the settings, so a later netlist is laid out on it unchanged.
 The corridors are far wider than the crossbar needs, because the corner grows
 in both directions. Global placement takes them at a fifth of their area, so
 the window's logic stays in the corner and the corridors keep room for the
