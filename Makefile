@@ -232,13 +232,16 @@ mcl_slice-eco: $(BUILD)/mcl_slice/eco_views/done
 # (with the files that it sources) of both levels, from the ECO databases,
 # gathered in build/handoff. The platform has one set of extraction rules,
 # so one SPEF serves every corner. The SPEF is the sign-off extractor's,
-# written from the ECO's DEF, so that the views time as sign-off does.
+# written from the ECO's DEF, so that the views time as sign-off does. The
+# LEF's obstructions cover the die alone, so the top's notch stays free.
 HANDOFF := $(BUILD)/handoff
 views: mcl_slice-eco mcl_top-eco
 	@mkdir -p $(HANDOFF)
 	@for block in $(BLOCKS); do \
 	  views=$(BUILD)/$$block/eco_views; eco=$(BUILD)/$$block/eco; \
-	  cp $$eco/$$block.gds $$eco/$$block.v $$views/$$block.lef $(HANDOFF)/ || exit 1; \
+	  cp $$eco/$$block.gds $$eco/$$block.v $(HANDOFF)/ || exit 1; \
+	  python3 scripts/abstract_outline.py --lef $$views/$$block.lef --def $$eco/$$block.def \
+	    --out $(HANDOFF)/$$block.lef || exit 1; \
 	  BLOCK=$$block BUILD_DIR=$(BUILD)/$$block SLICE_VIEWS=$(SLICE_VIEWS) EXTRACT_FROM=eco \
 	    EXTRACT_SPEF=$(HANDOFF)/$$block.spef $(EXTRACT_RUN) flow/extract.tcl > $$views/extract.log 2>&1 \
 	    || { tail -20 $$views/extract.log; exit 1; }; \

@@ -26,7 +26,8 @@ in y and of the site width (0.054 um) in x.
 
 Layers: the block routes signals on M1 to M7 and owns M8 and M9 for its
 supply mesh. Over the whole L the chip may not route on M1 to M9; the LEF
-abstract marks every layer up to M9 as occupied.
+abstract marks every layer up to M9 as occupied over the L and leaves the
+notch free.
 
 Pins
 ----
