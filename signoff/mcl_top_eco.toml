@@ -22,16 +22,16 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5"
 reason = "a metal-only ECO on the supply: new M9 stripes and bars and V8 via arrays on VSS"
 
 # The ECO's own targets: the drop within the top's share with room to spare,
-# and no more than 5 ps of the closed route's setup slack (+37.5 ps) and 2 ps
-# of its hold slack (+10.9 ps) given away
+# and no more than 5 ps of the closed route's setup slack (+26.3 ps) and 2 ps
+# of its hold slack (+10.2 ps) given away
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.8
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0325
+min = 0.0213
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0089
+min = 0.0082
