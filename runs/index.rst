@@ -20,14 +20,16 @@ and 32 of release 1.1.1 in ``release-1.1.1.rst``, and runs 31 and 33 to
 ``leakage-recovery.rst``, runs 38 and 39 of the register port's reset
 mend and the top's constraint changes in ``register-port.rst``, and runs 40
 to 44 of the register port's reset edge and the grade's recovery on the
-sign-off extractor's parasitics in ``port-reset-edge.rst``. ``signoff.csv`` is
+sign-off extractor's parasitics in ``port-reset-edge.rst``, and runs 45 and
+46 of the abort echo and the frozen outline in ``abort-echo.rst``. ``signoff.csv`` is
 written by the sign-off command's ``--record``: release 1.0's rows in run
 17, the grade's slice rows in run 22 (unchanged in run 24), the grade's
 top rows in run 24 (equal in run 25), the grade's power figures in
 run 29 (equal in run 30), the recovered grade's top setup and power
 in run 36, the figures of the top laid out again after the register
-port's mend in runs 38 and 39, and after its pin reset in run 41 and at the grade in runs 43 (the
-slice) and 44 (the top; run 42's rows were not kept).
+port's mend in runs 38 and 39, after its pin reset in run 41 and at the grade in runs 43 (the
+slice) and 44 (the top; run 42's rows were not kept), and after the abort
+echo's mend on the frozen outline in runs 45 and 46.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +507,7 @@ parasitics before detailed routing and keeps top M6 off the slices' pin edges.
      - 0
      - 0 judged
      - 120,447 placed (top), 7,427 SLVT; 10,744 (slice)
-     - 156,784 die (L)
+     - 156,390 die (an L of 540.000 x 573.750 um, off the frozen outline)
    * - 43 grade 1200, recovery on the sign-off extractor's parasitics (4d4824f, development build)
      - both
      - top's recovery, final and ECO stages again from run 42's route; sign-off of both levels before and after the ECO, own checks
@@ -515,7 +517,7 @@ parasitics before detailed routing and keeps top M6 off the slices' pin edges.
      - 0
      - 0 judged
      - 120,447 placed (top), 6,637 SLVT; 10,744 (slice)
-     - 156,784 die (L)
+     - 156,390 die (an L of 540.000 x 573.750 um, off the frozen outline)
    * - 44 grade 1200, the top's sign-off again once the setup rows were gone (6f03d49, development build)
      - top
      - sign-off of the top before and after the ECO on run 43's layout, own checks
@@ -525,4 +527,24 @@ parasitics before detailed routing and keeps top M6 off the slices' pin edges.
      - 0
      - 0 judged
      - 120,447 placed (top), 6,637 SLVT
+     - 156,390 die (an L of 540.000 x 573.750 um, off the frozen outline)
+   * - 45 release 1.0 after the abort echo's mend, on the frozen outline (33d6788, development build)
+     - both
+     - top laid out again from the RTL; sign-off of both levels before and after the ECO, own checks; flat skew missed the plan's 30 ps (33.9 ps at SS)
+     - +26.6 (top, after the ECO; +26.3 before it)
+     - 0
+     - +10.2
+     - 0
+     - 0 judged
+     - 122,168 placed (top), 10,659 (slice)
+     - 156,784 die (L)
+   * - 46 grade 1200 after the abort echo's mend, on the frozen outline (33d6788, development build)
+     - both
+     - top laid out again from the RTL with the recovery; sign-off of both levels before and after the ECO, own checks
+     - +30.1 (top, after the ECO; +30.1 before it)
+     - 0
+     - +8.5
+     - 0
+     - 0 judged
+     - 118,954 placed (top), 6,042 SLVT; 10,744 (slice)
      - 156,784 die (L)
