@@ -91,18 +91,18 @@ Clocks and resets
        ``reg_clk``
 
 The block's clock insertion delay from ``clk`` to its registers is about
-665 ps at SS and 383 ps at FF (the sign-off's mean arrival at the top's port
-registers, run 41; the slices' flip-flops lie within the skew figures of
+675 ps at SS and 379 ps at FF (the sign-off's mean arrival at the top's port
+registers, run 45; the slices' flip-flops lie within the skew figures of
 the README). The chip's clock tree should deliver ``clk`` to the block's pin
 that much earlier than to the registers that talk to it, or take the
-insertion delay into the port budgets below. ``reg_clk`` has about 122 ps
-of insertion at SS and 64 ps at FF. The block's Liberty views carry both as
+insertion delay into the port budgets below. ``reg_clk`` has about 102 ps
+of insertion at SS and 54 ps at FF. The block's Liberty views carry both as
 the clock pins' insertion, so a chip flow that balances on the views does
 this by itself. The views leave out any driver at the clock ports, since the
 chip's own tree drives them: with a sharp input transition their clock tree
-path runs from 611 to 686 ps at SS and from 352 to 405 ps at FF for ``clk``,
-and from 101 to 106 ps and 55 to 58 ps for ``reg_clk`` (shortest to
-longest register, rising edge, views of run 41's build).
+path runs from 603 to 679 ps at SS and from 342 to 396 ps at FF for ``clk``,
+and from 82 to 90 ps and 44 to 49 ps for ``reg_clk`` (shortest to
+longest register, rising edge, views of run 45's build).
 
 ``test_mode`` bypasses both reset synchronizers, so the tester controls the
 resets directly; it must be 0 in mission mode. ``scan_en`` and
@@ -186,7 +186,7 @@ is shared as 0.5% inside a slice and 1.9% at the top, both at 1.0 times
 package and bump drop come on top and are not part of this budget.
 The virus power of the block at SS is about 92 mW, of which the 24 SRAMs
 take about 76 mW. After the IR ECO the block's own drop is 1.72% (VDD) and
-1.70% (VSS) (run 41, an estimate from the SRAM's typical-only view).
+1.70% (VSS) (run 45, an estimate from the SRAM's typical-only view).
 
 Views
 -----
@@ -239,26 +239,26 @@ port budgets and modes of release 1.0. What changes for chip integration:
   SDC.
 * The bound on the asynchronous inputs and the crossings between ``clk``
   and ``reg_clk`` is one core period, 833 ps.
-* The clock insertion from ``clk`` to the top's registers is about 509 ps at
-  SS and 335 ps at FF (run 44, the sign-off's mean arrival at the port
-  registers), against 665 and 383 ps in release 1.0 (run 41), since the
+* The clock insertion from ``clk`` to the top's registers is about 499 ps at
+  SS and 323 ps at FF (run 46, the sign-off's mean arrival at the port
+  registers), against 675 and 379 ps in release 1.0 (run 45), since the
   grade's trunks, delay line and register trees use SLVT buffers. The
   views carry it as before.
 * The virus power rises with the clock; the slice's virus power is
   11.14 mW at 833 ps (10.37 mW in release 1.0) and the top's own cells
-  take 9.91 mW (8.92 mW in release 1.0), so the block's virus power is
-  99.0 mW against 91.9 mW (the sign-off's power check at SS, runs 44 and
-  41, an estimate from the SRAM's typical view). After the grade's ECO the
-  block's own drop is 1.37% (VDD) and 1.43% (VSS), and the flat drop at
-  1.25 times the virus power 2.09% (run 44).
-* Leakage at SS: 0.41 mW a slice and 1.47 mW in the top's own cells
-  (run 44), against 0.88 mW in release 1.0's top (run 41). Since release 1.2 a
+  take 9.56 mW (8.50 mW in release 1.0), so the block's virus power is
+  98.7 mW against 91.5 mW (the sign-off's power check at SS, runs 46 and
+  45, an estimate from the SRAM's typical view). After the grade's ECO the
+  block's own drop is 1.37% (VDD) and 1.44% (VSS), and the flat drop at
+  1.25 times the virus power 2.10% (run 46).
+* Leakage at SS: 0.41 mW a slice and 1.31 mW in the top's own cells
+  (run 46), against 0.84 mW in release 1.0's top (run 45). Since release 1.2 a
   recovery stage steps the top's data path cells back from SLVT where the
   routed paths keep their margin; 1.1.1's grade leaked 2.72 mW there
   (run 30).
 * SLVT cells stand in the data paths of the corner and in the top's clock
-  network (6,637 of the top's 120,447 cells and 26 of the slice's 10,744;
-  3.3% of the design, run 43).
+  network (6,042 of the top's 118,954 cells and 26 of the slice's 10,744;
+  3.1% of the design, run 46).
 
 Known limits
 ------------

@@ -651,12 +651,12 @@ slack that the routed paths do not need:
 The recovery stands before the IR ECO. The ECO is metal-only and freezes
 cells and placement (its [frozen] table), so it must see the cells that
 the layout keeps, and the virus power that it is solved for is that of
-the recovered cells. Run 43 stepped 31,468 cells and kept 8,976 where a
-path fell below the floor: SLVT 18,242 to 6,637 cells (15.1% to 5.5%;
-2,350 of them in the clock network), and the stage's leakage of the top's
-own cells at SS from 2.00 to 1.08 mW (the table by class stands in
-runs/port-reset-edge.rst). The receive stage keeps 280 of its 281 SLVT
-cells.
+the recovered cells. Run 46 stepped 30,297 cells and kept 10,279 where a
+path fell below the floor, which left 6,042 SLVT cells of 118,954 (5.1%;
+1,627 of them in the clock network) and 0.96 mW of leakage in the top's
+own cells at SS in the stage's own table (runs/abort-echo.rst). In run 43
+the stage took SLVT from 18,242 to 6,637 cells and the leakage from 2.00
+to 1.08 mW (runs/port-reset-edge.rst).
 
 In the grade's release run of release 1.2 (run 36) the recovered top signs
 off at +25.0 ps of setup at SS after the ECO (+23.6 ps before it) and
@@ -667,5 +667,5 @@ the grid are unchanged and the virus power falls by only 1.4 mW (98.3 mW
 with the slices): VDD 1.83% and VSS 2.29% before the ECO, 1.36% and
 1.42% after it. After the register port's change, with the floor on the
 sign-off extractor's parasitics, the top signs off at +30.1 ps after the
-ECO (+29.8 ps before it) and +7.9 ps of hold, and its own cells leak
-1.47 mW (runs 43 and 44).
+ECO (+30.1 ps before it) and +8.5 ps of hold, and its own cells leak
+1.31 mW (run 46).

@@ -146,23 +146,27 @@ and a later grade call without ``--record`` compares with those rows.
 After release 1.2
 =================
 
-The commits after release 1.2 are not a release. They mend three reset
-faults of the register port (design review R-6 to R-8), leave the clock
+The commits after release 1.2 are not a release. They mend four reset
+faults of the register port (design review R-6 to R-9), leave the clock
 ports' driver out of the top's views, bound ``reg_rst_n`` to ``reg_ack`` to
 one ``reg_clk`` period in place of a false path, which the specification's
 limits now allow, and set the top ECO's goals from the closed route
-(runs/register-port.rst and runs/port-reset-edge.rst). Software sees one
-change: every core reset, the one at power-up included, aborts one register
-access, so the first ``CLEAR`` after power-up is repeated. The port is in
-reset at every ``reg_clk`` edge 0.5 ns or more after ``reg_rst_n`` falls.
+(runs/register-port.rst, runs/port-reset-edge.rst and runs/abort-echo.rst).
+Software sees one change: every core reset, the one at power-up included,
+aborts one register access, so the first ``CLEAR`` after power-up is
+repeated. The port is in reset at every ``reg_clk`` edge 0.5 ns or more
+after ``reg_rst_n`` falls, and a core reset counts as reported only once
+the master has sampled an aborted answer.
 
 The grade's leakage recovery now times the routed top on the sign-off
 extractor's parasitics, and the hand-off SPEF of each level comes from that
-extractor (runs/port-reset-edge.rst). The top was laid out again at both
-grades on commit e7a7cb7 (runs 41 and 42), and the grade's recovery and
-later stages again in run 43 on commit 4d4824f, in the development build
-folder. Release 1.0's
-configurations are signed off in run 41, the grade's in runs 43 (the
-slice) and 44 (the top, commit 6f03d49): SIGNOFF PASS for the slice before
-and after its ECO and for the top after its ECO, at both grades. No
-release run on a clean clone has been made of this state.
+extractor (runs/port-reset-edge.rst). The top's floorplan takes the L
+frozen at RTL freeze from its settings, since the grade's top of runs 42 to
+44 lay on a smaller L, and the hand-off LEF obstructs the L alone
+(runs/abort-echo.rst). The top was laid out again from the RTL at both
+grades and signed off on commit 33d6788, in the development build folder:
+release 1.0 in run 45 and the grade in run 46, SIGNOFF PASS for the slice
+before and after its ECO and for the top after its ECO at both grades.
+Release 1.0's flat skew misses the plan's 30 ps at SS (33.9 ps), which
+stands in signoff/pending. No release run on a clean clone has been made of
+this state.

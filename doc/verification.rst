@@ -624,6 +624,18 @@ Survivors, with the reason each is kept:
    * - slice: ``fr_hit`` high on table response beats
      - the top ignores ``fr_hit`` on response beats, and the plan defines it
        only for probes; the slice is tested at the top's ports alone.
+   * - slice: entry 5 of the crossproduct result queue selected for the
+       first result of every push (1.125 GHz draw only)
+     - not a proved survivor, and still to get a test. Entry 5 then takes
+       the first result of each push, which differs only when two results
+       enter in one cycle with entry 4 next, or when a result waits in entry
+       5 while another enters. Two crossproduct results enter together only
+       when a bucket result and a chain result finish in the same cycle. The
+       ``virus`` run at 833 ps catches it (run 46), and the bench at 888 ps
+       caught it before the register port's echo moved to the master's edge
+       (run 41); at 888 ps after it (run 45) no run catches it. A
+       directed case that walks double entries over every entry of the queue
+       is the better test it needs.
 
 Coverage not reached, besides the state codes that the sign-off
 configurations exclude with their reasons (no input reaches the unused codes
