@@ -283,7 +283,7 @@ covers it.
    * - I-5
      - The top's floorplan sized the corner from each synthesized netlist
        and snapped it to the site step and the rows. The grade's netlist of
-       96,248 cells gave an L one site step narrower and one row lower than
+       96,248 cells (runs 42 to 44) gave an L one site step narrower and one row lower than
        the frozen 540.432 x 574.020 um, which the die-area ceiling does not
        catch.
      - medium

@@ -89,7 +89,7 @@ cells came to 6,042 of 118,954. Sign-off slack checks of both routes
      - +37.5 ps
      -
      - +10.9 ps
-   * - Release 1.0, this layout
+   * - Release 1.0, run 45's layout
      - +26.3 ps
      - ``req_valid`` to ``u_lookup.u_request.req_ready``
      - +10.2 ps
@@ -97,7 +97,7 @@ cells came to 6,042 of 118,954. Sign-off slack checks of both routes
      - +29.8 ps
      -
      - +7.9 ps
-   * - Grade, this layout
+   * - Grade, run 46's layout
      - +30.1 ps
      - ``g_dispatch[3].u_dispatch.cross_picked_slot[26]`` to ``xq_key[3]``
      - +8.5 ps
@@ -149,7 +149,8 @@ became 33.9 ps at sign-off (run 41: 20.6 ps). Timed on the sign-off
 extractor's SPEF of the same routed database, the flow's own balance reads
 31.2 ps.
 
-A trial route stage, in a separate build folder and not committed, wrote
+Run 47 is a trial route stage, in a separate build folder and not
+committed, on release 1.0's placed and clocked top of run 45. It wrote
 that SPEF from the routed DEF, ran the trim on it, and returned to the
 router's extraction for the repair round. The trim went from 60.4 ps to
 22.1 ps on that SPEF, and on the sign-off extractor's SPEF of the trial's
@@ -221,7 +222,7 @@ Run 46, the 1.2 GHz grade (development build, commit 33d6788)
 
 Run 46 is ``make GRADE=1200 signoff SIGNOFF_RECORD=--record`` on the
 grade's build, 09:41 to 11:34 (1 h 53 min, 37.8 GB peak, no swap), with
-nothing else on the machine but a short trial layout (above) during the
+nothing else on the machine but the trial layout of run 47 (above) during the
 slice runs.
 
 .. code-block:: text

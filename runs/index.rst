@@ -20,8 +20,8 @@ and 32 of release 1.1.1 in ``release-1.1.1.rst``, and runs 31 and 33 to
 ``leakage-recovery.rst``, runs 38 and 39 of the register port's reset
 mend and the top's constraint changes in ``register-port.rst``, and runs 40
 to 44 of the register port's reset edge and the grade's recovery on the
-sign-off extractor's parasitics in ``port-reset-edge.rst``, and runs 45 and
-46 of the abort echo and the frozen outline in ``abort-echo.rst``. ``signoff.csv`` is
+sign-off extractor's parasitics in ``port-reset-edge.rst``, and runs 45 to
+47 of the abort echo and the frozen outline in ``abort-echo.rst``. ``signoff.csv`` is
 written by the sign-off command's ``--record``: release 1.0's rows in run
 17, the grade's slice rows in run 22 (unchanged in run 24), the grade's
 top rows in run 24 (equal in run 25), the grade's power figures in
@@ -547,4 +547,14 @@ parasitics before detailed routing and keeps top M6 off the slices' pin edges.
      - 0
      - 0 judged
      - 118,954 placed (top), 6,042 SLVT; 10,744 (slice)
+     - 156,784 die (L)
+   * - 47 release 1.0, trial route stage with the clock trim on the sign-off extractor's parasitics (33d6788 and an uncommitted change, separate build)
+     - top
+     - route, final and ECO from run 45's clock tree stage; flat skew on the sign-off extractor's SPEF of the ECO layout, 24.6 ps at SS and 20.8 ps at FF (10 of 10)
+     - +26.0 (flow's ECO stage, router's extraction)
+     - 0
+     - +11.3 (route stage, FF)
+     - 0
+     -
+     -
      - 156,784 die (L)

@@ -98,7 +98,7 @@ Open:
   own arrival at SS against the plan's 30 ps (18.1 ps at FF, run 45),
   listed in signoff/pending. The route stage's clock trim balances them on
   the router's extraction, which read the top's tree 11 ps faster than the
-  sign-off extractor did. A trial route stage that trims on the sign-off
+  sign-off extractor did. A trial route stage (run 47) that trims on the sign-off
   extractor's parasitics gave 24.6 ps at SS and 20.8 ps at FF; it changes
   both grades' layouts, and is not yet in the flow.
 - No release run on a clean clone has been made of this state.
