@@ -149,6 +149,7 @@ module mcl_tb;
   int last_ready_low = 0;
   int core_resets = 0;
   longint rst_rise_ps = 0;
+  longint rst_fall_ps = 0;
   int slot_tail = 0;                             // lookups accepted since rst_n, modulo WINDOW
 
   // register port
@@ -437,6 +438,7 @@ module mcl_tb;
   end
 
   always @(posedge rst_n) rst_rise_ps = now_ps();
+  always @(negedge rst_n) rst_fall_ps = now_ps();
 
   // RESET AND X CHECKS
   always @(posedge clk) begin
@@ -1382,6 +1384,46 @@ module mcl_tb;
     rst_n = 1'b1;
   endtask
 
+  // A read answered without abort was executed before rst_n fell, so it returns the
+  // register's whole value even when reg_ack reaches the master after the fall.
+  task automatic reset_during_read(bit [15:0] address, bit [31:0] expected, string name);
+    bit [31:0] value;
+    bit [31:0] port_status;
+    longint ack_ps;
+    int aborted;
+    int answered;
+    int late;
+    int id;
+
+    aborted = 0;
+    answered = 0;
+    late = 0;
+    for (int offset = 0; offset <= 30; offset++) begin
+      issue(1'b0, address, 32'h0, id);
+      while (reg_req !== 1'b1) @(posedge reg_req);
+      reset_after_request(offset);
+      complete(id, value);
+      ack_ps = ack_rise_ps;
+      wait_ready(1'b0);
+      wait_port_settled();
+      read_register(ADDR_PORT_STATUS, port_status);
+      if (port_status[31:1] != 0)
+        fail($sformatf("PORT_STATUS 0x%08h after a %s read", port_status, name));
+      if (address == ADDR_STATUS && (!port_status[0] && value[31:2] != 0 || !port_status[0] && value[0]))
+        fail($sformatf("STATUS read at offset %0d returned 0x%08h", offset, value));
+      else if (!port_status[0] && value != expected)
+        fail($sformatf("%s read at offset %0d answered without abort returned 0x%08h, expected 0x%08h",
+                       name, offset, value, expected));
+      if (!port_status[0])
+        expect_reset_report($sformatf("after a %s read done before rst_n at offset %0d", name, offset));
+      aborted += port_status[0];
+      answered += !port_status[0];
+      if (!port_status[0] && ack_ps > rst_fall_ps) late++;
+    end
+    note($sformatf("core reset during a %s read: %0d of 31 aborted, %0d answered with data (%0d acknowledged after rst_n fell)",
+                   name, aborted, answered, late));
+  endtask
+
   // DR-1: the write goes to index 0 of slice 0's field array, where a write from
   // staging registers cleared by the reset would also land.
   task automatic core_reset_accesses();
@@ -1434,23 +1476,8 @@ module mcl_tb;
     end
     note($sformatf("core reset during a table write: %0d of 31 aborted", aborted));
 
-    aborted = 0;
-    for (int offset = 0; offset <= 30; offset++) begin
-      issue(1'b0, ADDR_STATUS, 32'h0, id);
-      while (reg_req !== 1'b1) @(posedge reg_req);
-      reset_after_request(offset);
-      complete(id, status);
-      wait_ready(1'b0);
-      wait_port_settled();
-      read_register(ADDR_PORT_STATUS, port_status);
-      if (port_status[31:1] != 0) fail($sformatf("PORT_STATUS 0x%08h after a status read", port_status));
-      if (!port_status[0] && status[31:2] != 0 || !port_status[0] && status[0])
-        fail($sformatf("STATUS read at offset %0d returned 0x%08h", offset, status));
-      if (!port_status[0])
-        expect_reset_report($sformatf("after a status read done before rst_n at offset %0d", offset));
-      aborted += port_status[0];
-    end
-    note($sformatf("core reset during a status read: %0d of 31 aborted", aborted));
+    reset_during_read(ADDR_STATUS, 32'h2, "status");
+    reset_during_read(ADDR_ID, ID_VALUE, "block ID");
 
     table_write(0, ARRAY_FIELD, 0, 64'h0, 1'b0);
     model.entries[0][ARRAY_FIELD][0] = 64'h0;
