@@ -31,7 +31,8 @@ covers it.
        it, and an interrupted access completes with ``reg_ack`` and an
        aborted bit, never twice. ``TABLE_RDATA`` has no reset.
      - ``core_reset`` run: ``rst_n`` at each core-cycle offset 0 to 30 after
-       ``reg_req`` rises, for a table write and a status read
+       ``reg_req`` rises, for a table write, a status read and an ``ID``
+       read, each read answered with data checked in full
    * - DR-2
      - Gate-level simulation starts the SRAMs from random or all-ones data,
        so every bucket entry reads valid with a self-pointing chain, and the

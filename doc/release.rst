@@ -170,3 +170,10 @@ before and after its ECO and for the top after its ECO at both grades.
 Release 1.0's flat skew misses the plan's 30 ps at SS (33.9 ps), which
 stands in signoff/pending. No release run on a clean clone has been made of
 this state.
+
+The bench then gained a check of the read data through a core reset
+(66f96df): a read answered without abort must return its register's whole
+value, for ``STATUS`` and ``ID`` reads over the 31 core-cycle offsets of
+``rst_n`` after the request. The function sign-off of the top at both
+grades and of the slice passed on that commit (runs 48 and 49,
+runs/read-data-reset.rst); the layouts were not run again.

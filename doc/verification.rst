@@ -40,6 +40,15 @@ its last line is ``BENCH PASS``. Any check that fails prints a line starting
 with ``ERROR``, and the run then ends with ``BENCH FAIL``, after the twentieth
 error at the latest.
 
+In the four-state simulator the ``regs`` run prints 3,248 ``ERROR`` lines
+from the slices' own checks in its first 27 ns, while both resets are high
+before they are first applied, and the simulator exits with status 1 after
+``BENCH PASS``. The slice's reset comes from the top's reset registers as X
+there, which leaves each check's reset counter X, and a ``disable iff``
+condition that is X does not switch the check off. The checks are not yet
+mended for this. Verilator, which the sign-off uses, starts every register
+from a random value of 0 or 1 and prints none.
+
 Bench structure
 ---------------
 
@@ -206,7 +215,7 @@ Runs
      - DR-4, R-4
    * - ``core_reset``
      - ``rst_n`` at each offset of 0 to 30 core cycles after ``reg_req`` rises,
-       for a ``TABLE_CMD`` write and for a ``STATUS`` read; ``rst_n`` at ten
+       for a ``TABLE_CMD`` write, a ``STATUS`` read and an ``ID`` read; ``rst_n`` at ten
        phases of a ``clk`` cycle during traffic, with a table write cut in
        every other one; three one-cycle pulses with a lookup offered every
        cycle; ``rst_n`` with slice 1's crossproduct FIFO full, then a lookup
@@ -283,7 +292,11 @@ Core reset
   of slice 0's field array, where a write from the reset staging registers would
   land, must survive all 31 cuts.
 * ``TABLE_RDATA`` must read the same before and after each reset.
-* A ``STATUS`` read that was not aborted returns 0 or 2.
+* A read that was not aborted was executed before ``rst_n`` fell, and returns
+  the whole value of its register, also when ``reg_ack`` rises after the
+  fall: 2 for ``STATUS`` and 0x4D434C31 for ``ID``. The run prints how many
+  reads of each were answered with data, and how many of those were
+  acknowledged after ``rst_n`` fell.
 * Before each phase reset ``GROUP_LEN`` and ``CHAIN_LIMIT`` are set away from
   their defaults; afterwards they read 24 and 8, and lookups resolve with the
   defaults against the unchanged tables.
@@ -500,10 +513,11 @@ Mutants and coverage
 Sign-off draws mutants in the RTL and runs every bench run on each, and
 measures line and branch coverage over all runs (``signoff help function``).
 The figures below are from ``signoff run signoff/mcl_top.toml --only
-lock,design,bench,mutants,coverage -j 4`` and the same for
-``signoff/mcl_slice.toml``, with the default draw, on the bench described
-here. They took 15 min 15 s and 4 min 23 s at ``-j 4`` on a shared machine,
-almost all of it the mutants; CI runs the same checks at ``-j 8``.
+lock,design,bench,mutants,coverage -j 6`` and the same for
+``signoff/mcl_slice.toml`` at ``-j 8``, with the default draw, on the bench
+described here (run 48, commit 66f96df). They took 13 min and 4 min 16 s,
+almost all of it the mutants; CI runs the same checks at ``-j 8``. The
+grade's top gives the same figures (run 49).
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +531,9 @@ almost all of it the mutants; CI runs the same checks at ``-j 8``.
      - 29 of 30 caught (97%), 1 more proved equivalent
      - 17 of 20 (85%), 3 more proved equivalent
      - 100% (941 of 941)
-     - 96.3% (361 of 375)
+     - 96.3% (360 of 374)
    * - ``mcl_slice`` (``u_slice0``)
-     - 29 of 30 (97%), 1 more proved equivalent, 2 set aside (RAM pins)
+     - 28 of 30 (93%), 1 more proved equivalent, 2 set aside (RAM pins)
      - 18 of 20 (90%)
      - 100% (322 of 322)
      - 95.2% (140 of 147)
@@ -565,6 +579,11 @@ The later checks catch these mutants:
        36 not, and nothing waiting below 32 or from the head up, slots 33
        and 37 are granted together, slot 33's probe is never sent, and the
        run stops for want of its result.
+   * - top, outside the draw: the core read data register loads in every
+       state except a read's execute
+     - ``core_reset``, reads through a core reset: reads that the core
+       executed just before ``rst_n`` fell are answered with 0, 9 of the
+       ``STATUS`` reads and 8 of the ``ID`` reads.
    * - slice: ``in_flight`` of the field walker resets to 4
      - ``chains``, one-slice load: the walker holds four probes, so the
        chained source probes stall the bucket probes behind them, and 250
@@ -691,6 +710,8 @@ Not covered by the bench
 
 * Scan shift, which a separate shift simulation checks, and ``test_mode``
   beyond its hand-off of the two resets.
+* ``reg_rdata`` with the acknowledge of a write, to which the specification
+  gives no value.
 * Internal invariants such as FIFO overflow or credit counters above the
   FIFO depth, which the RTL's own assertions check.
 * Timing, skew, power and layout findings (DR-5, DR-6, DR-10, DR-12, DR-13),

@@ -21,7 +21,9 @@ and 32 of release 1.1.1 in ``release-1.1.1.rst``, and runs 31 and 33 to
 mend and the top's constraint changes in ``register-port.rst``, and runs 40
 to 44 of the register port's reset edge and the grade's recovery on the
 sign-off extractor's parasitics in ``port-reset-edge.rst``, and runs 45 to
-47 of the abort echo and the frozen outline in ``abort-echo.rst``. ``signoff.csv`` is
+47 of the abort echo and the frozen outline in ``abort-echo.rst``, and the
+function runs 48 and 49 of the read data check through a core reset in
+``read-data-reset.rst``. ``signoff.csv`` is
 written by the sign-off command's ``--record``: release 1.0's rows in run
 17, the grade's slice rows in run 22 (unchanged in run 24), the grade's
 top rows in run 24 (equal in run 25), the grade's power figures in
@@ -558,3 +560,23 @@ parasitics before detailed routing and keeps top M6 off the slices' pin edges.
      -
      -
      - 156,784 die (L)
+   * - 48 release 1.0, bench with the read data checked through a core reset (66f96df, development build)
+     - both
+     - function sign-off (lock, design, bench, mutants, coverage) of the top and the slice; top 29 of 30 and 17 of 20 mutants, slice 28 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 49 grade 1200, the same bench (66f96df, development build)
+     - top
+     - function sign-off (lock, design, bench, mutants, coverage); 29 of 30 and 17 of 20 mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -

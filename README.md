@@ -32,8 +32,14 @@ build folder (runs/abort-echo.rst): SIGNOFF PASS for the slice before and
 after its ECO and for the top after its ECO, at both grades. Release 1.0
 misses one own check, the plan's 30 ps between the top's registers and the
 slices (33.9 ps at SS), which stands in signoff/pending; the grade passes
-every own check. These were not release runs on a clean clone. The figures
-below are from runs 45 and 46 unless an entry names another run. SRAM
+every own check. These were not release runs on a clean clone. Since then
+the bench alone changed (66f96df): a register read answered without abort
+around a core reset must return its register's whole value. The function
+sign-off of the top at both grades and of the slice (lock, design, bench,
+mutants and coverage) passed on that commit in runs 48 and 49
+(runs/read-data-reset.rst), and the layouts' figures stay those of runs 45
+and 46. The figures below are from runs 45 and 46 unless an entry names
+another run. SRAM
 figures rest on the SRAM's typical-only view and are estimates.
 
 | Target | Specification | 1.125 GHz | 1.2 GHz grade | Run |
@@ -59,7 +65,7 @@ figures rest on the SRAM's typical-only view and are estimates.
 | Cells at synthesis, slice / top | at most 24,000 / 190,000 | 8,884 / 94,462 | 8,900 / 96,246 | sign-off, runs 45 and 46 |
 | Die area at RTL freeze, slice / top | at most 7,925 / 310,220 um2 | 7,924 / 310,219 um2 (the frozen L, 156,784 um2) | the same | sign-off and `make floorplan-mcl_top`, runs 45 and 46 |
 | Routing layers | slice M1-M6, top M1-M7, M8-M9 supply | as specified | as specified | runs 45 and 46 |
-| Mutants caught, top / slice | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 / 28 of 30 and 18 of 20 | 29 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | sign-off, runs 45 and 46 |
+| Mutants caught, top / slice | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 / 28 of 30 and 18 of 20 | 29 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | sign-off, runs 45 and 46; the same for the top and the 1.125 GHz slice on the current bench, runs 48 and 49 |
 
 ## Closed and open
 
@@ -130,6 +136,12 @@ Open:
   survivor at 1.125 GHz, entry 5 of the crossproduct result queue selected
   for every push, was caught in run 41 and at the grade, and still needs a
   directed test.
+- In the four-state simulator the slices' own checks print 3,248 errors
+  in the `regs` run's first 27 ns, before the resets are first applied,
+  because their reset counters start unknown and an unknown `disable iff`
+  does not switch a check off; the simulator then exits with status 1
+  after BENCH PASS. The sign-off's two-state runs print none. The checks
+  are not yet mended (doc/verification.rst).
 
 ## Building and testing
 
