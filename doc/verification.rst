@@ -40,7 +40,7 @@ its last line is ``BENCH PASS``. Any check that fails prints a line starting
 with ``ERROR``, and the run then ends with ``BENCH FAIL``, after the twentieth
 error at the latest.
 
-In the four-state simulator the ``regs`` run prints 3,248 ``ERROR`` lines
+In the four-state simulator the ``regs`` run prints 3,248 ``ERROR`` lines (run 48)
 from the slices' own checks in its first 27 ns, while both resets are high
 before they are first applied, and the simulator exits with status 1 after
 ``BENCH PASS``. The slice's reset comes from the top's reset registers as X
@@ -582,7 +582,7 @@ The later checks catch these mutants:
    * - top, outside the draw: the core read data register loads in every
        state except a read's execute
      - ``core_reset``, reads through a core reset: reads that the core
-       executed just before ``rst_n`` fell are answered with 0, 9 of the
+       executed just before ``rst_n`` fell are answered with 0 (run 48), 9 of the
        ``STATUS`` reads and 8 of the ``ID`` reads.
    * - slice: ``in_flight`` of the field walker resets to 4
      - ``chains``, one-slice load: the walker holds four probes, so the

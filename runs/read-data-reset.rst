@@ -43,6 +43,9 @@ top's, run 48):
    core reset during a status read: 14 of 31 aborted, 17 answered with data (11 acknowledged after rst_n fell)
    core reset during a block ID read: 14 of 31 aborted, 17 answered with data (10 acknowledged after rst_n fell)
 
+Run 48 also holds the four-state simulator's runs of the bench on 66f96df
+(``core_reset`` at seeds 1 to 3, the other seven runs at seed 1) and on a
+copy with the fault, and the sign-off's bench steps on that copy.
 The same bench steps on a copy of 66f96df with the fault in
 ``mcl_reg_core.sv`` fail at ``core_reset``, and pass with the bench of
 0613e54:
@@ -88,7 +91,7 @@ Not run
 
 The layout, its sign-off runs and the own checks were not run again, since
 the bench is the only change since 33d6788; their figures stay those of
-runs 45 and 46. Under the four-state simulator the ``regs`` run prints
+runs 45 and 46. Under the four-state simulator the ``regs`` run of run 48 prints
 3,248 ``ERROR`` lines from the slices' own checks in its first 27 ns, with
 the same count on the bench of 0613e54. They are listed in the verification
 notes.

@@ -136,7 +136,7 @@ Open:
   survivor at 1.125 GHz, entry 5 of the crossproduct result queue selected
   for every push, was caught in run 41 and at the grade, and still needs a
   directed test.
-- In the four-state simulator the slices' own checks print 3,248 errors
+- In the four-state simulator the slices' own checks print 3,248 errors (run 48)
   in the `regs` run's first 27 ns, before the resets are first applied,
   because their reset counters start unknown and an unknown `disable iff`
   does not switch a check off; the simulator then exits with status 1
