@@ -115,19 +115,16 @@ module mcl_lookup_result (
   // Gate-level runs start every register from random values, and the
   // reset registers ahead of this unit pass a few of them on before the
   // real reset arrives, so the checks wait until the reset has been low
-  // for 8 cycles in a row.
-  logic [3:0] reset_cycles;
+  // for 8 cycles in a row. A reset that is high or unknown restarts the
+  // count, as in a four-state run before the first reset.
+  logic [3:0] reset_cycles = 4'd0;
   logic reset_seen;
-
-  initial begin
-    reset_cycles = 4'd0;
-  end
 
   assign reset_seen = reset_cycles == 4'd8;
 
   always_ff @(posedge clk) begin
     if (!reset_seen) begin
-      reset_cycles <= rst_n ? 4'd0 : reset_cycles + 4'd1;
+      reset_cycles <= (rst_n === 1'b0) ? reset_cycles + 4'd1 : 4'd0;
     end
     if (rst_n && reset_seen) begin
       assert (!(retire && skid_valid))
