@@ -96,21 +96,39 @@ define scan_check
 	  echo "$$line"; exit 1
 endef
 
-# FOUR-STATE BENCH RUN
-# Arguments: check name, folder, source files. The run passes when the
-# simulator exits 0 and the bench's last line, ahead of the simulator's
-# closing count of repeated warnings, is BENCH PASS.
+# FOUR-STATE BENCH RUNS
+# Arguments: check name, folder, source files, bench tests, units that the
+# check enable probe must report. A test passes when the simulator exits 0,
+# no line starts with ERROR, the bench's last line is BENCH PASS, and every
+# unit has at least one instance, each with its checks enabled. The bench's
+# last line is the last ahead of the probe's lines, which the final blocks
+# print after $finish, and of the simulator's closing count of repeated
+# warnings. The check counts its tests.
 XCHECK_SEED ?= 1
 
 define xcheck_run
 	@rm -rf $(2) && mkdir -p $(2)
-	@echo "four-state run of the smoke test, seed $(XCHECK_SEED)"
-	@status=0; $(SIM_RUN) $(3) -f tb/mcl_tb.f --top mcl_tb --seed $(XCHECK_SEED) +test=smoke \
-	  > $(2)/sim.log 2>&1 || status=$$?; \
-	  last=$$(grep -v -e "^[[:space:]]*$$" -e "^poppy: warning: [0-9]* more like " $(2)/sim.log | tail -1); \
-	  errors=$$(grep -c "^ERROR" $(2)/sim.log); \
+	@passed=0; failed=0; for test in $(4); do \
+	  log=$(2)/$$test.log; \
+	  echo "four-state run of the $$test test, seed $(XCHECK_SEED)"; \
+	  status=0; $(SIM_RUN) $(3) -f tb/mcl_tb.f --top mcl_tb --seed $(XCHECK_SEED) +seed=$(XCHECK_SEED) +test=$$test \
+	    > $$log 2>&1 || status=$$?; \
+	  last=$$(awk '/^check enable: /{exit} {print}' $$log | grep -v -e "^[[:space:]]*$$" -e "^poppy: warning: [0-9]* more like " | tail -1); \
+	  errors=$$(grep -c "^ERROR" $$log); \
 	  for kind in "^ERROR at" "^ERROR: "; do \
-	    grep "$$kind" $(2)/sim.log | sed 's/ at [0-9.]* ns//' | sort | uniq -c | sort -rn | head -5; done; \
-	  echo "simulator exit $$status, $$errors errors, last line '$$last', log in $(2)/sim.log"; \
-	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; $(call check_result,$(1),$$?)
+	    grep "$$kind" $$log | sed 's/ at [0-9.]* ns//' | sort | uniq -c | sort -rn | head -5; done; \
+	  units=0; instances=0; enabled=0; failing=""; \
+	  for unit in $(5); do \
+	    seen=$$(grep -c "^check enable: $$unit [^ ]* [01xz]$$" $$log); \
+	    on=$$(grep -c "^check enable: $$unit [^ ]* 1$$" $$log); \
+	    units=$$((units + 1)); instances=$$((instances + seen)); enabled=$$((enabled + on)); \
+	    if [ $$seen -eq 0 ] || [ $$on -ne $$seen ]; then failing="$$failing $$unit ($$on of $$seen)"; fi; \
+	  done; \
+	  echo "simulator exit $$status, $$errors errors, last line '$$last', log in $$log"; \
+	  echo "probe: $$units units, $$enabled of $$instances instances enabled$${failing:+, failed:$$failing}"; \
+	  if [ $$status -eq 0 ] && [ $$errors -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ $$units -gt 0 ] && [ -z "$$failing" ]; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$((passed + failed)) -gt 0 ] || { echo "no test to run"; failed=1; }; \
+	echo "$(1): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 endef
