@@ -255,8 +255,9 @@ include flow/mcl_top/top.mk
 
 # OWN CHECKS
 # The placed slice against its RTL, a scan shift through every chain of a
-# placed level, and a four-state run of the bench's smoke test. Each *-case
-# target runs a check on a bad input made from tests/cases and must fail.
+# placed level, and four-state runs of the bench's smoke and regs tests. Each
+# *-case target runs a check on a bad input made from tests/cases and must
+# fail.
 CHECKS := $(BUILD)/checks
 CASES := $(CHECKS)/cases
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -265,7 +266,8 @@ slice_chains = $(BUILD)/mcl_slice/place/scan_chains.tsv
 top_netlist = $(BUILD)/mcl_top/place/mcl_top.v
 top_chains = $(BUILD)/mcl_top/place/scan_chains.tsv
 bench_sources = $(call design_files,mcl_top) $(wildcard sim/*.sv)
-.PHONY: equiv-slice scan-slice scan-top xcheck equiv-slice-case scan-slice-case xcheck-case check-cases
+.PHONY: equiv-slice scan-slice scan-top xcheck equiv-slice-case scan-slice-case xcheck-case \
+  xcheck-enable-case check-cases
 
 equiv-slice: $(BUILD)/mcl_slice/place/done
 	$(call equiv_check,$@,mcl_slice,$(CHECKS)/$@,$(slice_netlist),$(call design_files,mcl_slice),clk,scan_en: 0,scan_out)
@@ -281,8 +283,16 @@ scan-top:
 	  [ -f $$file ] || { echo "no $$file"; echo "$@: 0 passed, 1 failed"; exit 1; }; done
 	$(call scan_check,$@,$(CHECKS)/$@,$(top_netlist) $(slice_netlist),tests/scan/top_dut.sv,$(top_chains) --slice-chains $(slice_chains))
 
+# The four-state runs bind a probe into every unit whose checks wait for a
+# reset, found by its reset_seen flag. At the end of a run each probe
+# reports whether its unit's checks were enabled, and a unit with no probe
+# fails the check.
+XCHECK_TESTS := smoke regs
+xcheck_probe = tests/xcheck/mcl_check_enable.sv
+xcheck_units = $(basename $(notdir $(shell grep -lw "logic reset_seen" rtl/*.sv)))
+
 xcheck:
-	$(call xcheck_run,$@,$(CHECKS)/$@,$(bench_sources))
+	$(call xcheck_run,$@,$(CHECKS)/$@,$(bench_sources) $(xcheck_probe),$(XCHECK_TESTS),$(xcheck_units))
 
 # CI checks the placed slice as soon as it is placed.
 ci-slice: equiv-slice scan-slice
@@ -346,10 +356,24 @@ scan-slice-case: $(BUILD)/mcl_slice/place/done
 	@python3 tests/cases/scan/swapped_positions.py $(slice_chains) $(CASES)/scan_chains_swapped.tsv
 	$(call scan_check,scan-slice,$(CHECKS)/$@,$(slice_netlist),tests/scan/slice_dut.sv,$(CASES)/scan_chains_swapped.tsv)
 
+reg_ack_sources = $(patsubst rtl/mcl_reg_port.sv,$(CASES)/mcl_reg_port.sv,$(bench_sources))
+
 xcheck-case:
 	@mkdir -p $(CASES)
 	@patch -s -o - rtl/mcl_reg_port.sv tests/cases/xcheck/reg_ack_reset.patch > $(CASES)/mcl_reg_port.sv
-	$(call xcheck_run,xcheck,$(CHECKS)/$@,$(patsubst rtl/mcl_reg_port.sv,$(CASES)/mcl_reg_port.sv,$(bench_sources)))
+	$(call xcheck_run,xcheck,$(CHECKS)/$@,$(reg_ack_sources) $(xcheck_probe),$(XCHECK_TESTS),$(xcheck_units))
+
+# The enable counter with its start value in an initial block and its old
+# update, in one top unit and one slice unit.
+OLD_COUNTER := $(CASES)/old_counter
+old_counter_files = rtl/mcl_lookup_window.sv rtl/mcl_slice_queue.sv
+old_counter_sources = $(foreach file,$(bench_sources),$(if $(filter $(file),$(old_counter_files)),$(OLD_COUNTER)/$(file),$(file)))
+
+xcheck-enable-case:
+	@rm -rf $(OLD_COUNTER) && mkdir -p $(OLD_COUNTER)/rtl && cp $(old_counter_files) $(OLD_COUNTER)/rtl/
+	@patch -s -N -p1 -d $(OLD_COUNTER) < tests/cases/xcheck/old_enable_counter.patch || \
+	  { echo "tests/cases/xcheck/old_enable_counter.patch does not apply to $(old_counter_files)"; exit 1; }
+	$(call xcheck_run,xcheck,$(CHECKS)/$@,$(old_counter_sources) $(xcheck_probe),$(XCHECK_TESTS),$(xcheck_units))
 
 # The flat cases need the sign-off runs of both levels. Without them a case
 # stops at once and passes, so that signoff-cases reports it.
@@ -379,7 +403,7 @@ flat-ir-case:
 
 # CI runs the cases that need no sign-off run; make signoff runs the two
 # flat ones after the levels' runs.
-CHECK_CASES := equiv-slice-case scan-slice-case xcheck-case design-targets-case flat-ir-case
+CHECK_CASES := equiv-slice-case scan-slice-case xcheck-case xcheck-enable-case design-targets-case flat-ir-case
 SIGNOFF_CASES := flat-timing-case flat-skew-case
 define run_cases
 	@failed=0; for case in $(2); do \
