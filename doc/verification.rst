@@ -40,14 +40,22 @@ its last line is ``BENCH PASS``. Any check that fails prints a line starting
 with ``ERROR``, and the run then ends with ``BENCH FAIL``, after the twentieth
 error at the latest.
 
-In the four-state simulator the ``regs`` run prints 3,248 ``ERROR`` lines (run 48)
-from the slices' own checks in its first 27 ns, while both resets are high
-before they are first applied, and the simulator exits with status 1 after
-``BENCH PASS``. The slice's reset comes from the top's reset registers as X
-there, which leaves each check's reset counter X, and a ``disable iff``
-condition that is X does not switch the check off. The checks are not yet
-mended for this. Verilator, which the sign-off uses, starts every register
-from a random value of 0 or 1 and prints none.
+The RTL's own checks in each unit stay off until that unit's reset has been
+low for 8 cycles in a row (4 in the register port), in two and four states
+alike. ``make xcheck`` runs the ``smoke`` and ``regs`` tests in the four-state
+simulator with ``tests/xcheck/mcl_check_enable.sv`` bound into every unit
+that declares the enable ``reset_seen`` (13 units, 173 instances). A test
+passes when the simulator exits with status 0, no line starts with
+``ERROR``, the bench's last line is ``BENCH PASS``, and every unit reports at
+least one instance, each with its checks enabled at the end of the run. The
+``regs`` test starts with both clocks running and both resets high, so a
+check that fires before the first reset fails it. The case
+``xcheck-enable-case`` puts a counter that turns X on an unknown reset back
+into ``mcl_lookup_window`` and ``mcl_slice_queue`` and must fail.
+
+In the four-state simulator the ``virus`` run at seed 2 ends with ``BENCH
+FAIL``, because the table that it draws leaves one slice without a chain
+(run 50). The sign-off runs ``virus`` at seed 1 alone.
 
 Bench structure
 ---------------
@@ -512,12 +520,13 @@ Mutants and coverage
 
 Sign-off draws mutants in the RTL and runs every bench run on each, and
 measures line and branch coverage over all runs (``signoff help function``).
-The figures below are from ``signoff run signoff/mcl_top.toml --only
-lock,design,bench,mutants,coverage -j 6`` and the same for
-``signoff/mcl_slice.toml`` at ``-j 8``, with the default draw, on the bench
-described here (run 48, commit 66f96df). They took 13 min and 4 min 16 s,
-almost all of it the mutants; CI runs the same checks at ``-j 8``. The
-grade's top gives the same figures (run 49).
+The figures below are from the whole sign-off of release 1.0 on commit
+f2b7847 (run 50), with the default draw, on the bench described here. The
+function steps alone (``signoff run signoff/mcl_top.toml --only
+lock,design,bench,mutants,coverage -j 6``, and the same for
+``signoff/mcl_slice.toml`` at ``-j 8``) take about 13 min and 4 min, almost
+all of it the mutants (run 48); CI runs the same checks at ``-j 8``. The
+grade gives the same figures (run 51).
 
 .. list-table::
    :header-rows: 1
@@ -530,12 +539,12 @@ grade's top gives the same figures (run 49).
    * - ``mcl_top``
      - 29 of 30 caught (97%), 1 more proved equivalent
      - 17 of 20 (85%), 3 more proved equivalent
-     - 100% (941 of 941)
+     - 100% (928 of 928)
      - 96.3% (360 of 374)
    * - ``mcl_slice`` (``u_slice0``)
      - 28 of 30 (93%), 1 more proved equivalent, 2 set aside (RAM pins)
      - 18 of 20 (90%)
-     - 100% (322 of 322)
+     - 100% (316 of 316)
      - 95.2% (140 of 147)
 
 Before the checks of the reset release, the stale probes, the window wrap and
@@ -667,10 +676,12 @@ of the register core's, the table unit's and the walker's state registers):
 * ``mcl_slice_table.sv`` line 113, the table unit waiting for a data beat:
   the top sends the three beats of a write in consecutive cycles.
 * The arm of the reset counter of the RTL's own checks for a reset that is
-  high before it has been low for eight cycles, in the twelve modules on the
-  core reset (six of them in the slice): that reset powers up low from the
-  simulator's zero start and is held low for 16 cycles, longer than the
-  counters wait. The register port's counter, whose reset follows
+  high or unknown before it has been low for eight cycles, in the twelve
+  modules on the core reset (six of them in the slice): in the sign-off's
+  two-state runs that reset powers up low from the simulator's zero start
+  and is held low for 16 cycles, longer than the counters wait. The
+  four-state ``xcheck`` runs take that arm while the reset is still
+  unknown. The register port's counter, whose reset follows
   ``reg_rst_n`` within three ``reg_clk`` edges, is reached by the ``regs``
   run, which lets both clocks run for six ``reg_clk`` cycles with both
   resets high before it applies them.

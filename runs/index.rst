@@ -23,7 +23,8 @@ to 44 of the register port's reset edge and the grade's recovery on the
 sign-off extractor's parasitics in ``port-reset-edge.rst``, and runs 45 to
 47 of the abort echo and the frozen outline in ``abort-echo.rst``, and the
 function runs 48 and 49 of the read data check through a core reset in
-``read-data-reset.rst``. ``signoff.csv`` is
+``read-data-reset.rst``, and runs 50 and 51 of the check enables' mend in
+``check-enable.rst``. ``signoff.csv`` is
 written by the sign-off command's ``--record``: release 1.0's rows in run
 17, the grade's slice rows in run 22 (unchanged in run 24), the grade's
 top rows in run 24 (equal in run 25), the grade's power figures in
@@ -580,3 +581,23 @@ parasitics before detailed routing and keeps top M6 off the slices' pin edges.
      -
      -
      -
+   * - 50 release 1.0 after the check enables' mend (f2b7847, development build)
+     - both
+     - netlists byte-identical to 4d385fd, layouts not run again; sign-off of both levels before and after the ECO, own checks; flat skew missed the plan's 30 ps (33.9 ps at SS)
+     - +26.6 (top, after the ECO; +26.3 before it)
+     - 0
+     - +10.2
+     - 0
+     - 0 judged
+     - 122,168 placed (top), 10,659 (slice)
+     - 156,784 die (L)
+   * - 51 grade 1200 after the check enables' mend (f2b7847, development build)
+     - both
+     - netlists byte-identical to 4d385fd, both levels laid out again from them with run 46's figures; sign-off of both levels before and after the ECO, own checks
+     - +30.1 (top, after the ECO; +30.1 before it)
+     - 0
+     - +8.5
+     - 0
+     - 0 judged
+     - 118,954 placed (top), 6,042 SLVT; 10,744 (slice)
+     - 156,784 die (L)

@@ -32,68 +32,73 @@ build folder (runs/abort-echo.rst): SIGNOFF PASS for the slice before and
 after its ECO and for the top after its ECO, at both grades. Release 1.0
 misses one own check, the plan's 30 ps between the top's registers and the
 slices (33.9 ps at SS), which stands in signoff/pending; the grade passes
-every own check. These were not release runs on a clean clone. Since then
-the bench alone changed (66f96df): a register read answered without abort
-around a core reset must return its register's whole value. The function
-sign-off of the top at both grades and of the slice (lock, design, bench,
-mutants and coverage) passed on that commit in runs 48 and 49
-(runs/read-data-reset.rst), and the layouts' figures stay those of runs 45
-and 46. The figures below are from runs 45 and 46 unless an entry names
-another run. SRAM
+every own check. These were not release runs on a clean clone. Since then a register
+read answered without abort around a core reset must return its register's
+whole value in the bench (66f96df, runs 48 and 49), and the RTL's own
+checks count their reset from a declared start and restart on an unknown
+reset, so that they also run in a four-state simulator (18a56fe). The
+checks are not synthesized, and both levels' netlists at both grades stayed
+byte-identical. Both grades were signed off again on commit f2b7847, release
+1.0 in run 50 and the grade in run 51 (runs/check-enable.rst), with the
+figures of runs 45 and 46. The figures below are from runs 50 and 51
+unless an entry names another run. SRAM
 figures rest on the SRAM's typical-only view and are estimates.
 
 | Target | Specification | 1.125 GHz | 1.2 GHz grade | Run |
 |---|---|---|---|---|
-| Core clock, SS | 888 ps / 833 ps | slice +89.7 ps, top +26.6 ps (sign-off, after the ECO; +26.3 ps before it) | slice +96.5 ps, top +30.1 ps (sign-off, after the ECO; +30.1 ps before it) | runs 45 and 46 |
-| Hold, FF | met | slice +9.3 ps, top +10.2 ps (sign-off, after the ECO) | slice +8.3 ps, top +8.5 ps (sign-off, after the ECO) | runs 45 and 46 |
-| Latency, no conflicts or chains | at most 28 cycles | 22 cycles | 22 cycles | bench `smoke` in the sign-off, runs 45 and 46 |
-| Throughput, uniform keys, no chains | at least 850 per 1,000 cycles | 1,000 | 1,000 | bench `throughput` in the sign-off, runs 45 and 46 |
-| Chain step | 2 cycles | 2 cycles | 2 cycles | bench `chains` in the sign-off, runs 45 and 46 |
-| Virus accepts a lookup every cycle | every cycle after warm-up | every cycle of 3,000 | every cycle of 3,000 | bench `virus` in the sign-off, runs 45 and 46 |
-| Skew through the hierarchy | 100 ps | 59.1 ps (SS), 29.0 ps (FF) | 41.4 ps (SS), 30.2 ps (FF) | `make flat-skew`, runs 45 and 46 |
-| Top registers against the slices (plan) | 30 ps | 33.9 ps (SS, missed, listed in signoff/pending), 18.1 ps (FF) | 24.9 ps (SS), 16.1 ps (FF) | `make flat-skew`, runs 45 and 46 |
-| Flat timing, setup SS / hold FF | met | +40.0 ps / +9.3 ps | +7.8 ps / +8.3 ps | `make flat-timing`, runs 45 and 46 |
-| Clock insertion of the top's registers, SS / FF | (none) | 675 / 379 ps | 499 / 323 ps | sign-off's mean arrival at the port registers, runs 45 and 46 |
-| Static IR drop at 1.25 x virus | 3% per rail | 2.43% (VDD at slice 7) | 2.10% (VSS at slice 1) | `make flat-ir`, runs 45 and 46 |
-| IR drop at 1.0 x, slice / top share | 0.5% / 1.9% | 0.23% / top VDD 1.72%, VSS 1.70% (2.15% before the ECO) | 0.24% / top VDD 1.37%, VSS 1.44% (2.31% before the ECO) | sign-off, runs 45 and 46 |
-| Virus power, top with slices (estimate) | (none) | 91.5 mW | 98.7 mW | sign-off, runs 45 and 46 |
-| Leakage of the top's own cells at SS | (none); the grade's configurations' goal is at most 1.8 mW | 0.84 mW | 1.31 mW | sign-off, runs 45 and 46 |
-| SRAM power in the virus run | at least 2.5 mW / 2.67 mW (estimate) | 3.16 to 3.17 mW | 3.36 to 3.37 mW (at least 2.67 mW) | `make design-targets`, runs 45 and 46 |
-| Slice utilization | 53% | 53.0% | 52.9% | `make design-targets`, runs 45 and 46 |
-| Channels between slices | at most 12 um | 11.88 um (west), 11.83 um (south) | the same | `make design-targets`, runs 45 and 46 |
-| SLVT share, slice / top / design | at most 25% of cells | 0.0% / 0.0% / 0.0% | 0.2% / 5.1% / 3.1% | `make design-targets`, runs 45 and 46 |
-| Cells at synthesis, slice / top | at most 24,000 / 190,000 | 8,884 / 94,462 | 8,900 / 96,246 | sign-off, runs 45 and 46 |
-| Die area at RTL freeze, slice / top | at most 7,925 / 310,220 um2 | 7,924 / 310,219 um2 (the frozen L, 156,784 um2) | the same | sign-off and `make floorplan-mcl_top`, runs 45 and 46 |
-| Routing layers | slice M1-M6, top M1-M7, M8-M9 supply | as specified | as specified | runs 45 and 46 |
-| Mutants caught, top / slice | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 / 28 of 30 and 18 of 20 | 29 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | sign-off, runs 45 and 46; the same for the top and the 1.125 GHz slice on the current bench, runs 48 and 49 |
+| Core clock, SS | 888 ps / 833 ps | slice +89.7 ps, top +26.6 ps (sign-off, after the ECO; +26.3 ps before it) | slice +96.5 ps, top +30.1 ps (sign-off, after the ECO; +30.1 ps before it) | runs 50 and 51 |
+| Hold, FF | met | slice +9.3 ps, top +10.2 ps (sign-off, after the ECO) | slice +8.3 ps, top +8.5 ps (sign-off, after the ECO) | runs 50 and 51 |
+| Latency, no conflicts or chains | at most 28 cycles | 22 cycles | 22 cycles | bench `smoke` in the sign-off, runs 50 and 51 |
+| Throughput, uniform keys, no chains | at least 850 per 1,000 cycles | 1,000 | 1,000 | bench `throughput` in the sign-off, runs 50 and 51 |
+| Chain step | 2 cycles | 2 cycles | 2 cycles | bench `chains` in the sign-off, runs 50 and 51 |
+| Virus accepts a lookup every cycle | every cycle after warm-up | every cycle of 3,000 | every cycle of 3,000 | bench `virus` in the sign-off, runs 50 and 51 |
+| Skew through the hierarchy | 100 ps | 59.1 ps (SS), 29.0 ps (FF) | 41.4 ps (SS), 30.2 ps (FF) | `make flat-skew`, runs 50 and 51 |
+| Top registers against the slices (plan) | 30 ps | 33.9 ps (SS, missed, listed in signoff/pending), 18.1 ps (FF) | 24.9 ps (SS), 16.1 ps (FF) | `make flat-skew`, runs 50 and 51 |
+| Flat timing, setup SS / hold FF | met | +40.0 ps / +9.3 ps | +7.8 ps / +8.3 ps | `make flat-timing`, runs 50 and 51 |
+| Clock insertion of the top's registers, SS / FF | (none) | 675 / 379 ps | 499 / 323 ps | sign-off's mean arrival at the port registers, runs 50 and 51 |
+| Static IR drop at 1.25 x virus | 3% per rail | 2.43% (VDD at slice 7) | 2.10% (VSS at slice 1) | `make flat-ir`, runs 50 and 51 |
+| IR drop at 1.0 x, slice / top share | 0.5% / 1.9% | 0.23% / top VDD 1.72%, VSS 1.70% (2.15% before the ECO) | 0.24% / top VDD 1.37%, VSS 1.44% (2.31% before the ECO) | sign-off, runs 50 and 51 |
+| Virus power, top with slices (estimate) | (none) | 91.5 mW | 98.7 mW | sign-off, runs 50 and 51 |
+| Leakage of the top's own cells at SS | (none); the grade's configurations' goal is at most 1.8 mW | 0.84 mW | 1.31 mW | sign-off, runs 50 and 51 |
+| SRAM power in the virus run | at least 2.5 mW / 2.67 mW (estimate) | 3.16 to 3.17 mW | 3.36 to 3.37 mW (at least 2.67 mW) | `make design-targets`, runs 50 and 51 |
+| Slice utilization | 53% | 53.0% | 52.9% | `make design-targets`, runs 50 and 51 |
+| Channels between slices | at most 12 um | 11.88 um (west), 11.83 um (south) | the same | `make design-targets`, runs 50 and 51 |
+| SLVT share, slice / top / design | at most 25% of cells | 0.0% / 0.0% / 0.0% | 0.2% / 5.1% / 3.1% | `make design-targets`, runs 50 and 51 |
+| Cells at synthesis, slice / top | at most 24,000 / 190,000 | 8,884 / 94,462 | 8,900 / 96,246 | sign-off, runs 50 and 51 |
+| Die area at RTL freeze, slice / top | at most 7,925 / 310,220 um2 | 7,924 / 310,219 um2 (the frozen L, 156,784 um2) | the same | sign-off and `make floorplan-mcl_top`, runs 50 and 51 |
+| Routing layers | slice M1-M6, top M1-M7, M8-M9 supply | as specified | as specified | runs 50 and 51 |
+| Mutants caught, top / slice | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 / 28 of 30 and 18 of 20 | 29 of 30 and 17 of 20 / 29 of 30 and 18 of 20 | sign-off, runs 50 and 51 |
 
 ## Closed and open
 
 Closed at both grades: the specification (doc/interface.rst) and plan
 (doc/plan.rst), the review table (doc/design_review.rst), the RTL of both
 levels (the slice frozen at 35bf64e, the top's register port mended at
-d031d13), the self-checking bench with its reference model, mutants and
+d031d13, and the checks' enable counters of both mended at 18a56fe with
+the same netlists), the self-checking bench with its reference model, mutants and
 coverage at both levels, both levels routed to GDS on the frozen outline,
 the IR ECO of each level with its own sign-off configuration and [frozen]
 table, the hand-off views, the integration notes (doc/integration.rst), and
-the own checks: scan shift through every chain, a four-state smoke run, the
-slice's netlist against its RTL, the floorplan of the placed top, flat
-timing across the hierarchy, the design targets and the flat IR drop. Flat
-skew is closed at the grade and open at 1.125 GHz (below).
+the own checks: scan shift through every chain, four-state runs that hold
+every unit's check enable, the slice's netlist against its RTL, the
+floorplan of the placed top, flat timing across the hierarchy, the design
+targets and the flat IR drop. Flat skew is closed at the grade and open at
+1.125 GHz (below).
 
-Run 45 (runs/abort-echo.rst) is one `make signoff SIGNOFF_RECORD=--record`
-on the build of commit 33d6788, in the development build folder: SIGNOFF
+Run 50 (runs/check-enable.rst) is one `make signoff SIGNOFF_RECORD=--record`
+on the build of commit f2b7847, in the development build folder: SIGNOFF
 PASS for the slice before and after its ECO and for the top after its ECO
 (goals met: IR 1.72%, setup +26.6 ps and hold +10.2 ps within the ECO's
 allowance), the top before its ECO open on its listed VSS row alone, and
-14 of 15 steps passed; flat skew failed on the plan's 30 ps at SS. Run 46
+14 of 15 steps passed; flat skew failed on the plan's 30 ps at SS. Run 51
 is the same at the 1.2 GHz grade: SIGNOFF PASS for the slice before and
 after its ECO and for the top after its ECO (goals met: setup +30.1 ps,
 hold +8.5 ps, IR 1.44%, leakage 1.31 mW), the top before its ECO open on
 its listed VSS row alone, and 15 of 15 steps passed, the own checks
-included. The IR ECOs and the grade's recovery find their objects by query
-and ran on the new layouts unchanged, so no earlier ECO script or patch
-stands outside the build.
+included. Every recorded figure equals that of runs 45 and 46. The IR ECOs
+and the grade's recovery find their objects by query and ran on these
+layouts unchanged, so no earlier ECO script or patch stands outside the
+build.
 
 Releases 1.0 (runs 17, 23, 32 and 37), 1.1.1 (run 30) and 1.2 (run 36)
 were signed off at their release commits, as doc/release.rst describes.
@@ -101,7 +106,7 @@ were signed off at their release commits, as doc/release.rst describes.
 Open:
 
 - Release 1.0's flat skew: the top's registers lie 33.9 ps from the slices'
-  own arrival at SS against the plan's 30 ps (18.1 ps at FF, run 45),
+  own arrival at SS against the plan's 30 ps (18.1 ps at FF, run 50),
   listed in signoff/pending. The route stage's clock trim balances them on
   the router's extraction, which read the top's tree 11 ps faster than the
   sign-off extractor did. A trial route stage (run 47) that trims on the sign-off
@@ -109,7 +114,7 @@ Open:
   both grades' layouts, and is not yet in the flow.
 - No release run on a clean clone has been made of this state.
 - The top before the ECO reads 2.15% on VSS against its 1.9% share, and the
-  grade's 2.31% (runs 45 and 46). Both stay in signoff/pending, since the
+  grade's 2.31% (runs 50 and 51). Both stay in signoff/pending, since the
   base configurations judge the layouts before the ECO; the ECO
   configurations meet the share.
 - The flow's own stage reports time on the router's extraction, which
@@ -136,12 +141,6 @@ Open:
   survivor at 1.125 GHz, entry 5 of the crossproduct result queue selected
   for every push, was caught in run 41 and at the grade, and still needs a
   directed test.
-- In the four-state simulator the slices' own checks print 3,248 errors (run 48)
-  in the `regs` run's first 27 ns, before the resets are first applied,
-  because their reset counters start unknown and an unknown `disable iff`
-  does not switch a check off; the simulator then exits with status 1
-  after BENCH PASS. The sign-off's two-state runs print none. The checks
-  are not yet mended (doc/verification.rst).
 
 ## Building and testing
 
