@@ -80,7 +80,7 @@ development build folder, 02:38 to 04:46 (2 h 8 min, 38.4 GB peak with CI beside
 swap). The CI script ran on a clean clone of the same commit beside it at
 a lower priority and passed 9 of 9 in 1,654 s, close to its 1,700 s
 limit, because the top's mutants took 1,648 s beside the sign-off run
-(about 700 s with the machine to itself, run 48).
+against 777 s in run 48.
 
 .. code-block:: text
 
