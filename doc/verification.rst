@@ -44,7 +44,7 @@ The RTL's own checks in each unit stay off until that unit's reset has been
 low for 8 cycles in a row (4 in the register port), in two and four states
 alike. ``make xcheck`` runs the ``smoke`` and ``regs`` tests in the four-state
 simulator with ``tests/xcheck/mcl_check_enable.sv`` bound into every unit
-that declares the enable ``reset_seen`` (13 units, 173 instances). A test
+that declares the enable ``reset_seen`` (13 units, 173 instances in run 50). A test
 passes when the simulator exits with status 0, no line starts with
 ``ERROR``, the bench's last line is ``BENCH PASS``, and every unit reports at
 least one instance, each with its checks enabled at the end of the run. The
